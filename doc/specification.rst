@@ -1,0 +1,165 @@
+Specification
+=============
+
+The skip buffer holds the encoder's skip tensors of one NPU core until the matching decoder layer adds them back.
+It is built as four identical compression slices (``skb_slice``) under a shared top (``skb_top``), in ASAP7 at 1.06 GHz at the SS corner (0.63 V, 100 C), with the yield-approved cell list.
+The ports and registers are specified in ``interface.rst``.
+This page specifies the function, the residency rules, the pipeline, the clocking and the floorplan.
+
+Data flow
+---------
+
+An encoder beat carries 64 INT8 channels.
+Slice k takes channels 16k to 16k+15, which is ``enc_data[128k+127:128k]``.
+We call these 16 bytes a group, and byte j of the group is channel 16k+j.
+Each slice compresses its groups, packs them into 256-bit lines and writes the lines into its two SRAM banks.
+When the decoder names the tensor, each slice reads the lines back, expands the groups, and adds them to its 16 decoder channels.
+The four slices together give one 64-byte sum a cycle.
+
+Compression format
+------------------
+
+A group of bytes ``b[0..15]`` becomes a 16-bit zero mask followed by its nonzero bytes.
+
+- Mask bit j is 1 when ``b[j]`` is not zero.
+- The mask is stored low byte first (``mask[7:0]``, then ``mask[15:8]``).
+- The nonzero bytes follow in ascending channel order.
+- A compressed group is therefore 2 + popcount(mask) bytes long, 2 to 18.
+
+Packing
+-------
+
+Each slice packs the compressed groups of a tensor back to back into one byte stream.
+Byte i of the stream is byte ``i mod 32`` of line ``i / 32``, and byte m of a line is bits [8m+7:8m].
+A group may straddle two lines.
+The unused bytes at the end of a tensor's last line are zero.
+Every tensor starts at byte 0 of a new line, in a new segment.
+
+A slice holds 512 lines in two banks.
+A segment is 8 lines, so a slice has 64 segments.
+Line l (0 to 7) of segment s is held in bank ``l mod 2`` at word ``{s, l[2:1]}`` (8 bits).
+A bank is four ``fakeram_256x64`` macros side by side, and macro m holds bytes 8m to 8m+7 of the line.
+Consecutive lines therefore alternate between the banks.
+
+Line n of a slice's part of a tensor lies in segment ``n / 8`` of the tensor's chain in that slice, at line ``n mod 8``.
+The top keeps the chain of each slice in the segment table, and the descriptor table keeps the four head segments.
+
+Expansion
+---------
+
+Expansion reverses compression.
+At a running byte offset in the stream, the unpacker reads the two mask bytes and the popcount(mask) bytes after them.
+Output byte j is the next nonzero byte in order where mask bit j is 1, and zero where it is 0.
+The offset then advances by 2 + popcount(mask).
+
+Requantization
+--------------
+
+For each channel, with skip ``s`` and decoder activation ``d`` as signed INT8, and the tensor's ``scale`` (unsigned, 0 to 255) and ``shift`` (0 to 15):
+
+- ``p = s * scale``, a signed 17-bit product.
+- ``r = p`` when shift is 0, and ``r = (p + 2^(shift-1)) >>> shift`` otherwise (arithmetic shift, halves rounded towards plus infinity).
+- The sum is ``d + r`` clamped to -128 to 127.
+
+With ``LANES`` = 16 a slice takes one group a cycle.
+With ``LANES`` = 8 it takes two cycles a group, and the block gives one sum every two cycles.
+
+Residency
+---------
+
+Each of the 32 tags has an entry in the lifetime table, with its state, its producer and consumer layers, its scale and its shift.
+The states are ``FREE``, ``WRITING``, ``RESIDENT``, ``SPILLING``, ``SPILLED``, ``REFETCHING`` and ``READING``.
+
+Writing.
+The first encoder beat of a free tag makes it ``WRITING``.
+For each slice, the top grants free segments of that slice to the writer in advance, and the slice reports each closed segment with its line count and the bytes of its last line.
+The top writes the segment's entry, and on the first segment the head in the descriptor.
+At ``enc_last`` the beat count is written to the descriptor and the tag becomes ``RESIDENT``.
+
+Reading.
+The first decoder beat of a ``RESIDENT`` tag makes it ``READING``.
+The top walks each slice's chain and hands the segments to the slice in order.
+A slice frees each segment once it has read it.
+At the tensor's last sum the tag becomes ``FREE``.
+
+Eviction.
+When a writer needs a segment of a slice that has none free, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
+The search is pipelined.
+Its result is claimed one cycle later, after the victim's state is checked again.
+A decoder lookup of the victim in that cycle wins, and the search starts over.
+A claimed victim becomes ``SPILLING``.
+Its lines are read from all four slices in chain order, sent as ``SPILL_LINE`` flits, and each segment is freed once its last line has been read.
+Then ``SPILL_END`` carries the four line counts, and the tag becomes ``SPILLED`` when the DMA's ``WRITE_DONE`` arrives.
+
+Tensors larger than the store.
+When the encoder's writer finds no victim, the tensor being written is spilled from its head, oldest closed segment first, while writing goes on.
+At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole.
+Its refetch then streams during its decoder layer into segments that the decoder frees.
+The throughput goal applies only while a tensor is on chip.
+
+Refetching.
+A refetch first sends ``FETCH_HDR`` and learns each slice's line count from ``HDR_DATA``.
+It reserves a line in a granted segment before each ``FETCH_LINE``, so inbound data always has room.
+A segment is linked into the chain and, if the tag is being read, handed to the slice once all its lines have arrived.
+A demand refetch starts when the decoder asks for a ``SPILLED`` tag.
+It may evict only a tag whose consumer layer is later than its own.
+Otherwise it waits for segments that the decoder frees.
+A prefetch starts when no refetch is running, for the ``SPILLED`` tag with the smallest consumer layer within the prefetch distance of the current layer (``LAYER`` register).
+A prefetch never evicts and never waits: after ``HDR_DATA`` it goes on only if every slice has the free segments for its whole part, which it then reserves at once, and otherwise the tag stays ``SPILLED``.
+So a demand refetch never waits behind a prefetch for longer than the prefetch's own transfer.
+
+Priorities for free segments, highest first: a demand refetch, the encoder's writer, a prefetch.
+
+Reset.
+``rst_n`` frees every tag.
+Data spilled to the DMA before it is not used again, because the DMA discards every request taken before the link went down.
+
+Pipeline
+--------
+
+The period is 943 ps.
+After 30 ps of setup uncertainty, 5% OCV, the flop's clock-to-output and setup, a stage has about 760 ps of logic at SS.
+
+- Every partition port is driven by a register and lands in a register, with no logic between the pin and the register but buffers.
+  The slice's port budgets give 60% of the period to the top's side.
+- ``sum_pop`` and ``sum_valid`` are the exception.
+  The top drives ``sum_valid`` as the AND of the four slices' ``sum_valid`` outputs, and ``sum_pop`` to every slice as ``sum_ready`` AND ``sum_valid``.
+  In each slice only the egress pointer and valid flops see ``sum_pop``, and the data registers load a cycle later.
+  So all four slices take their sums in the same cycle, and no slice drops a sum that another slice has not yet produced.
+- ``enc_ready`` and ``dec_ready`` are registers, so the ingress FIFOs keep room for every beat that can arrive before the NPU sees them low, plus two spare entries.
+- Refetch latency: at most 7 cycles from a slice's line-read request to the expanded 16-byte vector (request register, SRAM, read register beside each macro, window and mask select, payload align, counter tree, expand select).
+- The unpacker's byte offset is a one-cycle recurrence.
+  It holds three lines and, one stage ahead, computes the next offset for every possible current offset of the current and of the next two-line window, so a line advance costs no cycle.
+- The compressor's offset is a 6-bit add of a length counted one stage earlier.
+- The requantizing lanes take three stages: partial products and counter tree, final add and rounding shift, saturating add.
+- The mask prefix counts in the compressor and the expander are pipelined parallel-counter trees of full and half adders, as in "Pipelined Dadda multiplier layout" (the section on the reduction tree).
+- The pass-through registers capture every cycle, with no enable and no reset, so the bus is delayed by exactly two cycles.
+
+Clocks, resets and modes
+------------------------
+
+========  ==========  ===================================  ============
+clock     port        functional                           scan shift
+========  ==========  ===================================  ============
+clk       ``clk``     943 ps (1.06 GHz)                    10 ns
+reg_clk   ``reg_clk`` 5 ns (200 MHz), asynchronous to clk  10 ns
+========  ==========  ===================================  ============
+
+The modes are ``func`` and ``shift``, each with its own SDC.
+``shift`` holds ``scan_en`` at 1.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes.
+
+``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer in their own domain and are then used synchronously, because ASAP7's scan flops have no reset pin.
+The slice receives the top's synchronized ``rst_n`` through a register.
+Every clock gate is a ``clock_gate`` wrapper around an ICG cell, with ``scan_en`` on its test enable, and it is open while its domain's synchronized reset is asserted, so gated flops are reset too.
+
+The register port crosses by the four-phase handshake of ``interface.rst``.
+``reg_req`` is synchronized into ``clk`` and the acknowledge back into ``reg_clk``.
+Address, write data and read data are held stable while the synchronized handshake qualifies them.
+
+Cell list
+---------
+
+The don't-use list is every cell whose name has the 0.33 drive (``xp33``) and every ``AOI*`` or ``OAI*`` cell with a three-input group (a 3 among its group digits, such as ``AOI31xp67`` or ``OAI322xp33``), in the R, L and SL flavors.
+A script builds it from the installed Liberty, and synthesis, placement, clock tree, hold repair and ECO all read that one file.
+SLVT cells stay within 28% of the cells at each level.
