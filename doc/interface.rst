@@ -148,6 +148,7 @@ Rules for the DMA:
   A later spill of the same tag overwrites them.
 - It sends ``WRITE_DONE`` for a tag only after every ``SPILL_LINE`` and the ``SPILL_END`` of that tag are in its memory, so that a later read returns them.
 - It answers ``FETCH_HDR`` and ``FETCH_LINE`` in the order in which they arrived.
+- It grants at most 255 credits.
 - While ``dma_link_up`` is low it sends nothing, clears both credit counters, and discards every request that it has taken, including data that returns from memory after the link is up again.
 
 Rules for the block:
@@ -158,6 +159,8 @@ Rules for the block:
 - An inbound ``LINE_DATA`` that matches no outstanding ``FETCH_LINE`` is dropped, its credit is returned, and ``ERR.dma`` is set.
 - A tensor stays ``SPILLING`` until its ``WRITE_DONE`` arrives, and no refetch of it starts before then.
 - ``dma_link_up`` is low while ``rst_n`` is asserted and for the two cycles after the synchronized reset is released.
+- A tensor's ``SPILL_END`` follows all of its ``SPILL_LINE`` flits, and ``FETCH_HDR`` and ``FETCH_LINE`` flits keep their order.
+  A ``SPILL_LINE`` of one tensor may overtake a waiting flit of another tensor.
 
 Register port
 -------------
@@ -192,7 +195,8 @@ Resets
 ------
 
 ``rst_n`` alone resets the whole ``clk`` domain, including every register of the map, the lifetime table and the link.
-While it is asserted, ``enc_ready``, ``dec_ready``, ``sum_valid``, ``dma_tx_valid``, ``dma_link_up`` and ``dma_rx_credit`` are low, and a register request stays unacknowledged.
+Because ``rst_n`` passes a two-stage synchronizer, its effects start within three ``clk`` cycles of its falling edge and end within three cycles of its rising edge.
+From then on, while it is asserted, ``enc_ready``, ``dec_ready``, ``sum_valid``, ``dma_tx_valid``, ``dma_link_up`` and ``dma_rx_credit`` are low, and a register request stays unacknowledged.
 A request pending when it ends is then performed.
 Every tensor is ``FREE`` afterwards; data spilled to the DMA before the reset is not used again.
 

@@ -64,6 +64,10 @@ For each channel, with skip ``s`` and decoder activation ``d`` as signed INT8, a
 With ``LANES`` = 16 a slice takes one group a cycle.
 With ``LANES`` = 8 it takes two cycles a group, and the block gives one sum every two cycles.
 
+``LANES`` is set to 8.
+The first synthesis of the slice gave 32,356 cells with 16 lanes and 29,089 with 8 (runs table, trial synthesis), and 8 comes nearer the estimate of 26,000 cells a slice.
+The unpacker then leaves one empty pipeline step after each group.
+
 Residency
 ---------
 
@@ -125,14 +129,22 @@ After 30 ps of setup uncertainty, 5% OCV, the flop's clock-to-output and setup, 
 - ``sum_pop`` and ``sum_valid`` are the exception.
   The top drives ``sum_valid`` as the AND of the four slices' ``sum_valid`` outputs, and ``sum_pop`` to every slice as ``sum_ready`` AND ``sum_valid``.
   In each slice only the egress pointer and valid flops see ``sum_pop``, and the data registers load a cycle later.
+  ``sum_data`` and ``sum_last`` pass one 2:1 multiplexer selected by the egress read-pointer flop.
   So all four slices take their sums in the same cycle, and no slice drops a sum that another slice has not yet produced.
-- ``enc_ready`` and ``dec_ready`` are registers, so the ingress FIFOs keep room for every beat that can arrive before the NPU sees them low, plus two spare entries.
-- Refetch latency: at most 7 cycles from a slice's line-read request to the expanded 16-byte vector (request register, SRAM, read register beside each macro, window and mask select, payload align, counter tree, expand select).
+- ``enc_ready`` and ``dec_ready`` are registers, so the ingress FIFOs keep room for every beat that can arrive before the NPU sees them low.
+  The loop from a slice's FIFO level back to the slice's ingress register passes seven registers (the level, the slice's space flag, the top's copy of it, the ready register, the NPU, the top's input register and its spine register), so six groups can land after a level is read.
+  Each slice therefore offers space only while its FIFO level, the groups that its space flags of the last six cycles may still bring, and one more fit in its 8 entries.
+  The two entries above the six in flight hold the newly allowed group and the head entry at steady flow, so a stall costs exactly one bubble.
+- Refetch latency: at most 7 cycles from a slice's line-read request to the expanded 16-byte vector.
+  The stages are the request register, the SRAM, the read register beside each bank, the window register, mask select and payload align (with the first level of the counter tree), the counter tree, and the expand select.
 - The unpacker's byte offset is a one-cycle recurrence.
-  It holds three lines and, one stage ahead, computes the next offset for every possible current offset of the current and of the next two-line window, so a line advance costs no cycle.
+  It holds three window lines and, one stage ahead, computes the next offset for every possible current offset of the current and of the next two-line window, so a line advance costs no cycle.
+  A further buffer of three lines covers the two-cycle read and the request register, because with two the rate fell to 0.89 of a group a cycle.
+- Unpacker reads always win the bank, so read data returns exactly two cycles after the request register.
+  Packer writes come next, then refetch writes, then spill reads, which wait for a cycle with no unpacker read.
 - The compressor's offset is a 6-bit add of a length counted one stage earlier.
 - The requantizing lanes take three stages: partial products and counter tree, final add and rounding shift, saturating add.
-- The mask prefix counts in the compressor and the expander are pipelined parallel-counter trees of full and half adders, as in "Pipelined Dadda multiplier layout" (the section on the reduction tree).
+- The mask prefix counts in the compressor and the expander are pipelined parallel-counter trees of full and half adders, as in Cappello and Steiglitz, "A VLSI Layout for a Pipelined Dadda Multiplier", Section 3 (the pipelined parallel counter).
 - The pass-through registers capture every cycle, with no enable and no reset, so the bus is delayed by exactly two cycles.
 
 Clocks, resets and modes
@@ -163,3 +175,58 @@ Cell list
 The don't-use list is every cell whose name has the 0.33 drive (``xp33``) and every ``AOI*`` or ``OAI*`` cell with a three-input group (a 3 among its group digits, such as ``AOI31xp67`` or ``OAI322xp33``), in the R, L and SL flavors.
 A script builds it from the installed Liberty, and synthesis, placement, clock tree, hold repair and ECO all read that one file.
 SLVT cells stay within 28% of the cells at each level.
+
+Floorplan
+---------
+
+The die is about 468 x 218 um, a little more than twice as wide as it is tall.
+From west to east it holds the west pass-through column, slice 0, a plain channel, slice 1, the control column, slice 2, a plain channel, slice 3 and the east pass-through column.
+The spine runs under all of them along the south edge.
+
+=====================  ===========  ============================================================
+region                 size (um)    contents
+=====================  ===========  ============================================================
+slice                  98 x 190     8 ``fakeram_256x64``, the slice's logic, 52% utilization
+plain channel          10           top routing and repeaters only (12 at most)
+control column         36 x 190     top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
+west and east columns  10 x 190     first and second pass-through stages
+spine                  468 x 24     pass-through crossing, south handshakes, groups to the slices
+=====================  ===========  ============================================================
+
+The width adds up as 2 x 10 + 4 x 98 + 2 x 10 + 36 = 468 um, and the height as 190 + 24 + 4 um of margin = 218 um.
+
+Slice outline.
+The eight macros take 8 x 16.72 x 42 = 5,618 um2, 30% of a 98 x 190 um slice.
+At 52% utilization the standard cells may then take 0.52 x 18,620 - 5,618 = 4,064 um2.
+The outline is sized on the cell area after hold repair, since design review R13 expects about five hold buffers on each of the 592 macro inputs.
+
+Inside a slice, bank 0's four macros are stacked along the west edge, mirrored so that their pins face east, and bank 1's along the east edge at R0, pins facing west.
+The datapath runs between the two columns, with ingress, lanes and egress at the south edge and the spill, refetch and segment ports at the north edge.
+All four slices are placed R0, so their south pins keep the bus order.
+A slice's north pins are centred on its edge, so the routes of slices 0 and 3 to the control column are about 157 um long, and M6 over slices 1 and 2 carries two slices' buses.
+The top routes over the slices only on M6 and M7, with no buffer over a slice.
+
+The pass-through bus crosses the die in its middle cycle, on M4 and M6 in the spine, with repeaters.
+Its first stage is in the west column and its second in the east column.
+
+Layers and power
+----------------
+
+- A slice routes signals on M1 to M5, and its grid on M1 to M5 has its supply pins on M5.
+- The top routes signals on M1 to M7, and its grid straps on M8 and M9 with via stacks down to the slice pins.
+- Each rail is fed at bumps on a 50 um pitch, each feeding the M9 straps under its pad.
+- The 3% static IR budget is split into 2% for the top and 1% for a slice, because the drops of the two levels add.
+- Over the slices the top's M8 straps have a 10 um pitch for each rail, with via stacks to every slice M5 strap they cross.
+  The slice's own IR run is fed at exactly those crossings, so its 1% includes the spreading along M5 (design review R10).
+- A ``fakeram_256x64`` draws 3.5 mW and a top macro 1 mW.
+  In the top's IR run each slice draws the power of its own sign-off run, which is the default for a hardened block, at its M5 supply pins.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), swapped in after the floorplan.
+Chains are stitched by location after a first global placement, hold at most 600 flops, stay in one clock domain, and never end on a synchronizer's first stage.
+The chain count at each level follows from its flop count.
+The RTL declares 20 chains a slice and 16 at the top, of which chain 15 is the ``reg_clk`` domain's (package ``skb_sizes``).
+The top's ``scan_in`` and ``scan_out`` also carry the slices' chains, slice k's chain i at index 16 + 20k + i, so each has 96 bits.
+Every clock gate serves at least 8 flops.

@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan.
+They worked concrete cases through it and reported faults with a failing case.
+A second set of cases came from a later reading of the plan, and a few more came from the protocol models and the reference model.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``) in ``designs/skb_top.json``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - An unpacker with two lines and a next-offset table for the current window only lost a cycle at every line advance: 16 dense groups (9 lines) gave 16 sums in 25 cycles.
+     - serious
+     - Three-line window, with next-offset tables for the current and the next window computed one stage ahead.
+     - bench ``test=patterns`` (dense, all-zero and mixed groups at one group a cycle, rate checked); unit bench ``tests/unit`` (rate and refetch latency)
+   * - R2
+     - A tensor larger than a slice (576 lines against 512), or one dense in slice 0 alone, left the eviction search without a victim, and ``enc_ready`` stayed low.
+     - serious
+     - The tensor being written is spilled from its head, and at its end the rest of it too; it is refetched during its decoder layer into freed segments.
+     - bench ``test=oversize``; Murphi message model (store smaller than one tensor); reference model tests
+   * - R3
+     - Refetching Y (layer 13) evicted X (layer 12), whose refetch evicted Y, without end; a stale search result could spill a tensor that the decoder had just started.
+     - serious
+     - A refetch evicts only a later tensor; the victim is claimed after its state is checked again, and a decoder lookup in that cycle wins.
+     - Murphi cycle model; bench ``test=spill`` with decoder starts swept over the eviction cycle
+   * - R4
+     - After ``rst_n`` alone with 2 credits held by the DMA, 4 more granted after reset let the DMA overflow the receive buffer.
+     - serious
+     - ``dma_link_up`` output; counters start at zero on both sides and receivers grant their depth after link-up.
+     - bench ``test=reset``
+   * - R5
+     - Flops behind a closed clock gate saw no edge during reset, leaving stale sums and an unknown ``sum_valid``.
+     - serious
+     - The ``clock_gate`` wrapper opens while its domain's synchronized reset is asserted.
+     - bench ``test=reset``; four-state simulation after reset
+   * - R6
+     - With 8 lanes the block gives one sum every two cycles.
+     - minor
+     - The goal is one sum every 16/``LANES`` cycles, and the README reports the lane count.
+     - locked goal ``sum_rate`` from ``test=workload``
+   * - R7
+     - A registered ``sum_ready`` lost beat n when the NPU held off, and waiting for acceptance gave a third of the rate.
+     - serious
+     - ``sum_ready`` reaches only the egress pointer and valid flops, through the joint pop of the four slices.
+     - bench ``test=backpressure``
+   * - R8
+     - Four heads and four line counts do not fit the 46-bit descriptor.
+     - serious
+     - Descriptor holds four heads and a 14-bit beat count; line counts are kept per segment.
+     - bench ``test=sizes`` (1 to 512 lines a slice); reference model tests
+   * - R9
+     - Only the request of the register handshake was synchronized.
+     - minor
+     - Acknowledge synchronized into ``reg_clk``; read data held from before the acknowledge until the request falls.
+     - sign-off crossings check; bench ``test=registers`` at two clock ratios
+   * - R10
+     - The slice's IR run fed along its whole M5 pins hid 0.6% of drop between the top's straps.
+     - serious
+     - M8 straps over the slices at 10 um a rail; the slice's IR run is fed at those crossings.
+     - slice and top IR runs (first full pass)
+   * - R11
+     - Four R0 slices can't give both outer slices a short route to the control column.
+     - minor
+     - North pins centred on each slice; M6 over slices 1 and 2 carries two buses.
+     - top global route congestion and flat timing (first full pass)
+   * - R12
+     - Eight chains of 600 flops hold fewer flops than a slice has.
+     - minor
+     - The chain count follows the synthesized flop count.
+     - scan shift simulation through every chain (first full pass)
+   * - R13
+     - About 3,000 hold buffers at the macro inputs did not fit the 52% outline.
+     - minor
+     - The outline is sized after hold repair, with rows beside each macro pin edge.
+     - utilization script on the routed slice (first full pass)

@@ -1,0 +1,11 @@
+// Sizes shared by the slice and the top.
+package skb_sizes;
+
+  // Requantizing lanes a slice, 8 or 16
+  localparam int LANES = 8;
+
+  // Scan chains of at most 600 flops
+  localparam int SLICE_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 16;   // the last is the reg_clk domain's
+
+endpackage
