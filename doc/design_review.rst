@@ -84,3 +84,46 @@ Review of the plan
      - minor
      - The outline is sized after hold repair, with rows beside each macro pin edge.
      - utilization script on the routed slice (first full pass)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A dense tensor of 1,800 beats needs 127 segments a slice. Spilled from its head, it left its first 63 segments at the DMA and its last 64 on chip, so the refetch of line 0 found no free segment and the decoder hung.
+     - serious
+     - At its ``enc_last`` a head-spilled tensor is spilled whole, and its refetch starts at line 0 in free segments.
+     - bench ``test=oversize``; Murphi message model; reference model test of 1,800 beats
+   * - S2
+     - After a spill, the per-slice line counts were gone: 800 beats may be 50 to 450 lines in a slice.
+     - serious
+     - ``SPILL_END`` carries a header with the four line counts, and a refetch reads it by ``FETCH_HDR`` before any line.
+     - bench ``test=oversize`` (slice 0 dense, the rest zero) and ``test=spill``; the DMA model checks each header against the lines sent
+   * - S3
+     - A refetch that followed the last spilled line could read the DMA's memory before its write queue had drained, and expand stale data.
+     - serious
+     - The DMA answers ``SPILL_END`` with ``WRITE_DONE`` once the tensor is in memory, and the tag stays ``SPILLING`` until then.
+     - bench ``test=spill`` with the DMA model's independent read and write channels
+   * - S4
+     - Slices that pop their sums on their own valid flags drop or mix beats when one slice is a cycle behind.
+     - serious
+     - ``stream_control`` forms one ``sum_pop`` from ``sum_ready`` and all four slices' valid flags and sends it to every slice; the path is budgeted in the slice's port constraints.
+     - bench ``test=backpressure`` with bank conflicts from concurrent writes
+   * - S5
+     - The top's IR run had no power figure for the slices, so it could pass with only its own logic as load.
+     - serious
+     - Each slice draws the power of its own sign-off run at the top, which is sign-off's default for a hardened block.
+     - top IR run (first full pass)
+   * - S6
+     - Lines requested before an ``rst_n`` and returned after it could fill a reserved line of a later refetch.
+     - serious
+     - A low ``dma_link_up`` cancels every earlier request at the DMA, and the block drops any ``LINE_DATA`` that matches no outstanding ``FETCH_LINE``, setting ``ERR.dma``.
+     - bench ``test=reset`` with the DMA model returning a stale line after reset

@@ -73,50 +73,114 @@ Residency
 
 Each of the 32 tags has an entry in the lifetime table, with its state, its producer and consumer layers, its scale and its shift.
 The states are ``FREE``, ``WRITING``, ``RESIDENT``, ``SPILLING``, ``SPILLED``, ``REFETCHING`` and ``READING``.
+The consumer layer that eviction and prefetch use is taken from ``TCFG`` when the tensor's first encoder beat is taken, so a later write of ``TCFG`` changes the next use only.
 
 Writing.
-The first encoder beat of a free tag makes it ``WRITING``.
+The first encoder beat of a free tag makes it ``WRITING``, and only one tensor is written at a time.
 For each slice, the top grants free segments of that slice to the writer in advance, and the slice reports each closed segment with its line count and the bytes of its last line.
-The top writes the segment's entry, and on the first segment the head in the descriptor.
-At ``enc_last`` the beat count is written to the descriptor and the tag becomes ``RESIDENT``.
+The top writes the segment's entry with the link to the next granted segment, and keeps the head of each slice's chain.
+Every segment of a tensor but its last in a slice holds 8 lines.
+The tag becomes ``RESIDENT`` once ``enc_last`` has been taken and every slice has closed its last segment.
+The beat count and the four heads are then written to the descriptor.
 
 Reading.
 The first decoder beat of a ``RESIDENT`` tag makes it ``READING``.
 The top walks each slice's chain and hands the segments to the slice in order.
 A slice frees each segment once it has read it.
-At the tensor's last sum the tag becomes ``FREE``.
+The tag becomes ``FREE`` once its last segment has been handed to every slice, its refetch has ended and the decoder's last beat has been taken.
+A decoder that ends early still gets every segment handed, and the slices drop them.
 
 Eviction.
-When a writer needs a segment of a slice that has none free, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
-The search is pipelined.
-Its result is claimed one cycle later, after the victim's state is checked again.
-A decoder lookup of the victim in that cycle wins, and the search starts over.
+When the writer or a demand refetch needs a segment of a slice that has none free, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
+The search is pipelined over two stages and sees the table as it was two cycles earlier.
+Every change of a tag's state goes through one table port, one change a cycle, and the port reads the entry's state again before it writes it.
+The claim of the search's result therefore checks again that the victim is still ``RESIDENT``.
+A decoder lookup has the highest priority at the port, so a lookup of the victim in the claim's cycle wins, and the claim finds the tag ``READING`` one cycle later.
+After a claim, made or failed, the search starts over.
 A claimed victim becomes ``SPILLING``.
-Its lines are read from all four slices in chain order, sent as ``SPILL_LINE`` flits, and each segment is freed once its last line has been read.
-Then ``SPILL_END`` carries the four line counts, and the tag becomes ``SPILLED`` when the DMA's ``WRITE_DONE`` arrives.
+Its lines are read from the four slices in turn, each slice in chain order, and sent as ``SPILL_LINE`` flits, and each segment is freed once its last line has been read.
+Then ``SPILL_END`` carries the four line counts in its header, and the tag becomes ``SPILLED`` when the DMA's ``WRITE_DONE`` arrives.
+The descriptor keeps only the beat count, so the header is the only record of each slice's line count.
 
 Tensors larger than the store.
-When the encoder's writer finds no victim, the tensor being written is spilled from its head, oldest closed segment first, while writing goes on.
-At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole.
+When the writer finds no victim, the tensor being written is spilled from its head, oldest closed segment of the slice that is short first, while writing goes on.
+At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole and its line 0 is always in the DMA's memory when its decoder layer starts.
 Its refetch then streams during its decoder layer into segments that the decoder frees.
 The throughput goal applies only while a tensor is on chip.
 
 Refetching.
 A refetch first sends ``FETCH_HDR`` and learns each slice's line count from ``HDR_DATA``.
 It reserves a line in a granted segment before each ``FETCH_LINE``, so inbound data always has room.
-A segment is linked into the chain and, if the tag is being read, handed to the slice once all its lines have arrived.
-A demand refetch starts when the decoder asks for a ``SPILLED`` tag.
-It may evict only a tag whose consumer layer is later than its own.
-Otherwise it waits for segments that the decoder frees.
+A segment is linked into the chain and, if the tag is being read, handed to the slice once all its lines have been written.
+A demand refetch starts when the decoder asks for a ``SPILLED`` tag, or takes over the prefetch of the tag it asks for.
+It may evict any ``RESIDENT`` tag, the search's victim, and otherwise waits for segments that the decoder or a spill frees.
 A prefetch starts when no refetch is running, for the ``SPILLED`` tag with the smallest consumer layer within the prefetch distance of the current layer (``LAYER`` register).
-A prefetch never evicts and never waits: after ``HDR_DATA`` it goes on only if every slice has the free segments for its whole part, which it then reserves at once, and otherwise the tag stays ``SPILLED``.
+A prefetch never evicts and never waits.
+After ``HDR_DATA`` it goes on only if every slice has the free segments for its whole part, plus two for the writer while a tensor is being written.
+It then reserves them at once, and otherwise the tag stays ``SPILLED`` and the prefetch is not tried again until a segment is freed.
 So a demand refetch never waits behind a prefetch for longer than the prefetch's own transfer.
 
-Priorities for free segments, highest first: a demand refetch, the encoder's writer, a prefetch.
+Priorities for free segments, highest first: a demand refetch, the writer, a prefetch.
+
+Messages.
+An inbound ``LINE_DATA`` is taken only when its tag, slice and line equal those of the oldest outstanding ``FETCH_LINE``.
+Any other ``LINE_DATA``, and a ``HDR_DATA`` or ``WRITE_DONE`` that no refetch or spill waits for, is dropped with its credit returned and ``ERR.dma`` set.
 
 Reset.
 ``rst_n`` frees every tag.
 Data spilled to the DMA before it is not used again, because the DMA discards every request taken before the link went down.
+The block cannot tell a line returned late from before the reset from a new one with the same tag, slice and line, so the DMA's discard rule is needed and the block's own check only drops lines that match nothing.
+
+Decisions from the protocol model.
+We checked the residency rules in two Murphi models before the RTL, as described below, and changed three rules.
+
+- A demand refetch may evict any ``RESIDENT`` tag.
+  With the earlier rule, which allowed only a later consumer layer, the model deadlocked: the decoder waited for a spilled tag of layer 1 while a tag of layer 0, written after the decoder had asked, filled the store.
+  Design review R3's loop cannot come back, because a prefetch never evicts and the tag that a demand refetch serves is ``READING``, so it is never a victim.
+- A prefetch leaves two free segments a slice to the writer while a tensor is being written.
+  Without them, the writer evicted a prefetched tag and the next prefetch brought it back into the segments the writer needed, again and again.
+- A tag becomes ``RESIDENT`` only when every slice has closed its last segment, so a victim's chain is always complete.
+
+Protocol model
+--------------
+
+The models are in ``model/murphi`` and ``make model`` runs them with Rumur, outside CI.
+``make model-rules`` clears each rule in turn and expects its model to fail.
+
+The message model (``residency_link.m``) holds the block and the DMA.
+The block has the lifetime table, the store, the writer, one spill engine, one refetch engine with its queue of outstanding ``FETCH_LINE`` and the decoder's reader.
+The DMA has its input buffer, separate write and read queues (a read may pass a queued write), its memory and headers, and credits both ways.
+``rst_n`` may come at any time, and the DMA may keep one line from before it and return it ahead of its new answers.
+A flit that a state does not expect fails an assertion.
+The pipeline model (``residency_pipeline.m``) clocks the lifetime table, the two-stage eviction search, the two-stage prefetch scheduler and the table port with its priorities, cycle by cycle.
+
+They check:
+
+- ownership: a slot holds a line of a live tag, no line is held twice, and the spill, refetch and read engines never own one tag together,
+- data: every line read carries the tag, line and generation that the encoder wrote, and no line or header is read from the DMA before it was written,
+- order and credits: no flit is sent without a credit or while the link is down, and the receive credits add up,
+- progress: from every state, a state with every tag read and freed can be reached, and in the pipeline model every decoder lookup and every writer short of a segment is served.
+
+=================  ====  ======  ========  =====  =======  ==========  =======
+run                tags  slices  segments  lines  credits  states      time
+=================  ====  ======  ========  =====  =======  ==========  =======
+link_one_slice     2     1       2         3      1 and 1  1,130,782   28 s
+link_two_slices    2     2       1         2      1 and 1  3,288,784   118 s
+pipeline           3                                       41,217      5 s
+=================  ====  ======  ========  =====  =======  ==========  =======
+
+Segments are a slice's store, lines the most lines of a tensor in one slice, and credits those of the DMA's input buffer and of the block's receive buffer.
+Every tag may be written twice, and ``rst_n`` may come once.
+Times are with four threads.
+
+The models leave out:
+
+- segments of more than one line, and so the end flag, the fill of the last line and the line addresses,
+- the slices' limits on outstanding grants, read segments, spill reads and refetch writes,
+- the descriptor and segment table ports,
+- the decoder's early end and extra beats, and ``TCFG`` writes,
+- the prefetch distance (every spilled tag is a candidate) and the pause before a refused prefetch is tried again,
+- credit pulses in flight (a credit returns in the step that frees the entry).
 
 Pipeline
 --------
@@ -179,26 +243,35 @@ SLVT cells stay within 28% of the cells at each level.
 Floorplan
 ---------
 
-The die is about 468 x 218 um, a little more than twice as wide as it is tall.
+The die is 499.392 x 250.56 um, about twice as wide as it is tall.
 From west to east it holds the west pass-through column, slice 0, a plain channel, slice 1, the control column, slice 2, a plain channel, slice 3 and the east pass-through column.
 The spine runs under all of them along the south edge.
 
-=====================  ===========  ============================================================
-region                 size (um)    contents
-=====================  ===========  ============================================================
-slice                  98 x 190     8 ``fakeram_256x64``, the slice's logic, 52% utilization
-plain channel          10           top routing and repeaters only (12 at most)
-control column         36 x 190     top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
-west and east columns  10 x 190     first and second pass-through stages
-spine                  468 x 24     pass-through crossing, south handshakes, groups to the slices
-=====================  ===========  ============================================================
+=====================  ================  ============================================================
+region                 size (um)         contents
+=====================  ================  ============================================================
+slice                  105.84 x 221.4    8 ``fakeram_256x64``, the slice's logic, 52% utilization
+plain channel          9.936             top routing and repeaters only (12 at most)
+control column         36.288 x 221.4    top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
+west and east columns  9.936 x 221.4     first and second pass-through stages
+spine                  499.392 x 24.84   pass-through crossing, south handshakes, groups to the slices
+=====================  ================  ============================================================
 
-The width adds up as 2 x 10 + 4 x 98 + 2 x 10 + 36 = 468 um, and the height as 190 + 24 + 4 um of margin = 218 um.
+The width adds up as 9.936 + 4 x 105.84 + 2 x 9.936 + 36.288 + 9.936 = 499.392 um.
+The height is 1.08 um of margin, the 24.84 um spine, the 221.4 um slices and 3.24 um of margin at the north edge, 250.56 um in all.
+The widths are multiples of the placement site and the heights of the row pitch.
 
 Slice outline.
-The eight macros take 8 x 16.72 x 42 = 5,618 um2, 30% of a 98 x 190 um slice.
-At 52% utilization the standard cells may then take 0.52 x 18,620 - 5,618 = 4,064 um2.
-The outline is sized on the cell area after hold repair, since design review R13 expects about five hold buffers on each of the 592 macro inputs.
+The plan's 98 x 190 um slice came out at 66% utilization with the synthesized netlist, so the outline was derived again from the placed cells.
+
+- Placed standard cells take 5,532 um2 (placed slice, ``LANES`` = 8, runs table).
+- The clock tree, hold repair at the macro inputs (design review R13 expects about 3,000 buffers) and timing repair are expected to add about 400 um2.
+- The eight macros with their taps take 5,735 um2.
+- The total of about 11,670 um2 needs a core of 22,430 um2 at 52%.
+- The core is 103.68 x 219.24 um = 22,731 um2, and 1.08 um of margin on each side gives the 105.84 x 221.4 um outline.
+
+The macro stacks sit flush with the top of the core and leave a band of about 51 um at the south edge for the ingress, lanes and egress.
+A soft blockage 2.16 um wide beside each macro pin edge keeps room for hold buffers.
 
 Inside a slice, bank 0's four macros are stacked along the west edge, mirrored so that their pins face east, and bank 1's along the east edge at R0, pins facing west.
 The datapath runs between the two columns, with ingress, lanes and egress at the south edge and the spill, refetch and segment ports at the north edge.

@@ -128,6 +128,6 @@ module data_queue #(
   end
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && (count == COUNT_BITS'(DEPTH)) && !pop));
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (count == COUNT_BITS'(DEPTH)) && !pop));
 
 endmodule

@@ -345,10 +345,10 @@ module line_unpacker #(
   end
 
   // CHECKS
-  full_window_advance: assert property (@(posedge clk) disable iff (!rst_n)
+  full_window_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance_window |-> window_count == 2'd3);
 
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_push |-> (buffer_count != COUNT_BITS'(BUFFER_LINES)) || buffer_pop);
 
 endmodule

@@ -223,10 +223,10 @@ module read_sequencer #(
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(arrived_valid && queue_filled == 2'b11));
 
-  read_return: assert property (@(posedge clk) disable iff (!rst_n)
+  read_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_data_valid == issued[1]);
 
 endmodule

@@ -76,7 +76,7 @@ module requant_lanes #(
     end
 
     // The unpacker leaves a free cycle after every group.
-    group_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    group_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       advance && group_valid |-> !pass_flag);
 
     assign lane_valid = pass_flag | group_valid;

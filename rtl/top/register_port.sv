@@ -1,0 +1,230 @@
+// Register port crossing from reg_clk and the block's own registers.
+module register_port #(
+  parameter int LANES = skb_sizes::LANES
+) (
+  // REGISTER CLOCK DOMAIN
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // CORE CLOCK DOMAIN
+  input  logic        clk,
+  input  logic        rst_n,         // synchronized
+
+  // table access, 0x100 to 0x2FC
+  output logic        table_req,
+  output logic        table_we,
+  output logic [9:0]  table_addr,    // word address
+  output logic [31:0] table_wdata,
+  input  logic        table_ack,
+  input  logic [31:0] table_rdata,
+
+  // status and errors
+  input  logic        link_up,
+  input  logic        spill_active,
+  input  logic        refetch_active,
+  input  logic        writing,
+  input  logic        reading,
+  input  logic [27:0] free_segments, // 7 bits a slice
+  input  logic        error_free_tag,
+  input  logic        error_beats,
+  input  logic        error_dma,
+
+  // layer
+  output logic [7:0]  current_layer,
+  output logic [7:0]  prefetch_distance
+);
+
+  // ADDRESS MAP
+  localparam logic [9:0] ADDRESS_ID     = 10'h000;
+  localparam logic [9:0] ADDRESS_LAYER  = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
+  localparam logic [9:0] ADDRESS_ERR    = 10'h003;
+  localparam logic [9:0] ADDRESS_FREE   = 10'h004;
+  localparam logic [9:0] ADDRESS_PARAM  = 10'h005;
+  localparam logic [31:0] IDENTITY      = 32'h534B_4201;
+  localparam logic [4:0]  LANE_COUNT    = 5'(LANES);
+
+  // REGISTER CLOCK RESET
+  logic reg_reset_n;
+
+  reset_sync u_reg_reset_sync (
+    .clk         (reg_clk),
+    .async_rst_n (reg_rst_n),
+    .sync_rst_n  (reg_reset_n)
+  );
+
+  // REQUEST TOWARDS CORE
+  // A request is passed on only once the previous acknowledge has fallen,
+  // so a stale acknowledge left over from a reg_clk reset is never taken.
+  logic request;
+  logic ack_synced;
+  logic ack_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      request <= 1'b0;
+    end else if (!request) begin
+      request <= reg_req & ~ack_synced;
+    end else begin
+      request <= reg_req;
+    end
+  end
+
+  // ACKNOWLEDGE AND READ DATA HOLD
+  logic [31:0] core_read_data;
+  logic        core_ack;
+
+  sync_cell #(.WIDTH(1)) u_ack_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_reset_n),
+    .data_in  (core_ack),
+    .data_out (ack_synced)
+  );
+
+  // The read data is held from the cycle before reg_ack rises.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      ack_seen <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      ack_seen <= ack_synced & request;
+      reg_ack <= ack_seen;
+      if (ack_synced && request && !ack_seen) begin
+        reg_rdata <= core_read_data;
+      end
+    end
+  end
+
+  // CORE SIDE HANDSHAKE
+  logic        request_synced;
+  logic        start;
+  logic        busy;
+  logic        access;
+  logic        waiting;
+  logic        loaded;
+  logic        command_write;
+  logic [9:0]  command_address;
+  logic [31:0] command_data;
+  logic        table_range;
+
+  sync_cell #(.WIDTH(1)) u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request),
+    .data_out (request_synced)
+  );
+
+  assign start = request_synced & ~busy & ~core_ack;
+  assign table_range = (command_address[9:6] == 4'b0001) | (command_address[9:6] == 4'b0010);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      access <= 1'b0;
+      waiting <= 1'b0;
+      loaded <= 1'b0;
+      core_ack <= 1'b0;
+    end else begin
+      access <= start;
+      loaded <= (access & ~table_range) | (waiting & table_ack);
+      if (start) begin
+        busy <= 1'b1;
+      end else if (loaded) begin
+        busy <= 1'b0;
+      end
+      if (access && table_range) begin
+        waiting <= 1'b1;
+      end else if (table_ack) begin
+        waiting <= 1'b0;
+      end
+      if (loaded) begin
+        core_ack <= 1'b1;
+      end else if (!request_synced) begin
+        core_ack <= 1'b0;
+      end
+    end
+  end
+
+  // COMMAND CAPTURE
+  // Address, direction and write data are held by the host while reg_req
+  // is high, so they are sampled here only under the synchronized request.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      command_write <= reg_we;
+      command_address <= reg_addr[11:2];
+      command_data <= reg_wdata;
+    end
+  end
+
+  assign table_req = access & table_range;
+  assign table_we = command_write;
+  assign table_addr = command_address;
+  assign table_wdata = command_data;
+
+  // LOCAL REGISTERS
+  logic [2:0] errors;
+  logic       write_layer;
+  logic       write_errors;
+
+  assign write_layer = access & command_write & (command_address == ADDRESS_LAYER);
+  assign write_errors = access & command_write & (command_address == ADDRESS_ERR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_layer <= '0;
+      prefetch_distance <= '0;
+    end else if (write_layer) begin
+      current_layer <= command_data[7:0];
+      prefetch_distance <= command_data[15:8];
+    end
+  end
+
+  // A new error in the cycle of a clearing write is kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors <= '0;
+    end else begin
+      if (write_errors) begin
+        errors <= (errors & ~command_data[2:0]) | {error_dma, error_beats, error_free_tag};
+      end else begin
+        errors <= errors | {error_dma, error_beats, error_free_tag};
+      end
+    end
+  end
+
+  // READ SELECT
+  logic [31:0] local_select;
+
+  always_comb begin
+    local_select = '0;
+    case (command_address)
+      ADDRESS_ID:     local_select = IDENTITY;
+      ADDRESS_LAYER:  local_select = {16'd0, prefetch_distance, current_layer};
+      ADDRESS_STATUS: local_select = {27'd0, reading, writing, refetch_active, spill_active, link_up};
+      ADDRESS_ERR:    local_select = {29'd0, errors};
+      ADDRESS_FREE:   local_select = {1'b0, free_segments[27:21], 1'b0, free_segments[20:14],
+                                      1'b0, free_segments[13:7], 1'b0, free_segments[6:0]};
+      ADDRESS_PARAM:  local_select = {27'd0, LANE_COUNT};
+      default:        local_select = '0;
+    endcase
+  end
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_read_data <= '0;
+    end else if (access && !table_range && !command_write) begin
+      core_read_data <= local_select;
+    end else if (waiting && table_ack && !command_write) begin
+      core_read_data <= table_rdata;
+    end
+  end
+
+endmodule
