@@ -1,0 +1,14 @@
+POPPY ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 1800
+
+# $(call simulate_rtl,file list,top,plusargs,log)
+simulate_rtl = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# Netlists run on the kit's cell models with their specify blocks off. No
+# delays are annotated, so the run is zero-delay from an all-X start.
+# $(call simulate_netlist,file list,top,plusargs,log)
+simulate_netlist = timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --seed $(SIM_SEED) -f $(1) --top $(2) $(3) > $(4) 2>&1
