@@ -1,0 +1,150 @@
+BUILD ?= build
+LANES ?=
+
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+# LIBRARIES
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SLICE_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+MACRO_LIBS := $(SLICE_MACRO_LIBS) $(ASAP7_LIB_DIR)/fakeram_32x46.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+# SOURCES
+# The design files list the RTL once, in reading order, for synthesis and sign-off alike
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/skb_slice.json)
+TOP_RTL := $(call design_files,designs/skb_top.json)
+
+# Units kept as modules in synthesis, so that every cell of the netlist
+# carries its unit's instance path. The register port stays flat because the
+# constraints name registers inside it.
+SLICE_UNITS := ingress compressor line_packer bank_control read_sequencer line_unpacker expander \
+  requant_lanes egress slice_control
+TOP_UNITS := stream_control lifetime_table descriptor_table segment_table eviction_search \
+  prefetch_scheduler residency_control dma_link passthrough
+instantiated = $(foreach unit,$(1),$(if $(shell grep -l -E '^\s*$(unit)\s+(#|u_)' $(2)),$(unit)))
+
+SLICE := $(BUILD)/skb_slice
+TOP := $(BUILD)/skb_top
+CELLS := $(BUILD)/cells
+
+# CONTENT STAMPS
+# An expensive stage depends on a stamp that holds the hash of its inputs and
+# settings. The stamp is rewritten only when that hash changes, so a new date
+# on an unchanged file redoes nothing.
+# $(call stamp,settings)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# CELL LIST
+$(CELLS)/inputs.sha: scripts/cell_list.py $(CELL_LIBS) FORCE
+	$(call stamp,)
+
+$(CELLS)/dont_use.txt $(CELLS)/dont_use.tcl &: $(CELLS)/inputs.sha
+	python3 scripts/cell_list.py --lib-dir $(ASAP7_LIB_DIR) --out $(CELLS)
+
+# SYNTHESIS
+SLICE_PARAMETERS := $(if $(LANES),LANES=$(LANES))
+
+$(SLICE)/inputs.sha: $(SLICE_RTL) constraints/skb_slice_func.sdc constraints/skb_slice.sdc tools/synth.tcl \
+    $(CELLS)/dont_use.tcl $(CELL_LIBS) $(SLICE_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SLICE_UNITS))
+
+$(SLICE)/synth.v: $(SLICE)/inputs.sha
+	$(call synthesize,skb_slice,$(SLICE),$(SLICE_RTL),constraints/skb_slice_func.sdc,$(SLICE_MACRO_LIBS),,\
+	  $(SLICE_PARAMETERS),$(call instantiated,$(SLICE_UNITS),$(SLICE_RTL)))
+
+$(TOP)/inputs.sha: $(TOP_RTL) constraints/skb_top_func.sdc constraints/skb_top.sdc tools/synth.tcl \
+    $(CELLS)/dont_use.tcl $(CELL_LIBS) $(MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(TOP_UNITS))
+
+# The slice is a black box here, synthesized and hardened at its own level.
+$(TOP)/synth.v: $(TOP)/inputs.sha
+	$(call synthesize,skb_top,$(TOP),$(TOP_RTL),constraints/skb_top_func.sdc,$(MACRO_LIBS),skb_slice,,\
+	  $(call instantiated,$(TOP_UNITS),$(TOP_RTL)))
+
+# CELL CHECK
+SLICE_NETLISTS ?= $(SLICE)/synth.v
+TOP_NETLISTS ?= $(TOP)/synth.v
+
+.PHONY: cells synth synth-slice synth-top check-cells check-cells-fails
+cells: $(CELLS)/dont_use.txt
+synth: synth-slice synth-top
+synth-slice: $(SLICE)/synth.v
+synth-top: $(TOP)/synth.v
+
+check-cells: $(SLICE_NETLISTS) $(TOP_NETLISTS)
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE_NETLISTS)
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram*' --macro skb_slice $(TOP_NETLISTS)
+
+# Each bad case must fail the check itself, not stop it.
+check-cells-fails:
+	@for netlist in tests/cases/barred_cell.v tests/cases/slvt_share.v; do \
+	  python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) $$netlist; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check_cells passed or stopped on $$netlist (exit $$status)"; exit 1; fi; \
+	done; echo "check_cells failed both bad cases, as it must"
+
+# EQUIVALENCE
+# A netlist of the layout flow: make equiv-slice NETLIST=... SCAN=1
+NETLIST ?=
+SCAN ?=
+
+ifeq ($(SCAN),)
+SLICE_REFERENCE := $(SLICE)/reference.v
+TOP_REFERENCE := $(TOP)/reference.v
+else
+SLICE_REFERENCE := $(SLICE)/scan_reference/reference.v
+TOP_REFERENCE := $(TOP)/scan_reference/reference.v
+
+$(SLICE_REFERENCE): $(SLICE)/synth.v
+	$(call reference_without,skb_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,$(SLICE_PARAMETERS),scan_out,$(@D))
+
+$(TOP_REFERENCE): $(TOP)/synth.v
+	$(call reference_without,skb_top,$(TOP_RTL),$(MACRO_LIBS),skb_slice,,scan_out,$(@D))
+endif
+
+.PHONY: equiv-slice equiv-top
+equiv-slice: $(SLICE)/synth.v $(SLICE_REFERENCE)
+	$(call prove_equal,skb_slice,$(SLICE_REFERENCE),$(SLICE)/stages,$(or $(NETLIST),$(SLICE)/synth.v),clk,\
+	  $(if $(SCAN),scan_en),$(if $(SCAN),scan_out),$(SLICE)/equiv)
+
+equiv-top: $(TOP)/synth.v $(TOP_REFERENCE)
+	$(call prove_equal,skb_top,$(TOP_REFERENCE),$(TOP)/stages,$(or $(NETLIST),$(TOP)/synth.v),clk reg_clk,\
+	  $(if $(SCAN),scan_en),$(if $(SCAN),scan_out),$(TOP)/equiv)
+
+# SIGN-OFF
+.PHONY: validate bench early early-slice early-top
+validate:
+	signoff validate signoff/skb_slice.toml
+	signoff validate signoff/skb_top.toml
+
+bench:
+	signoff run signoff/skb_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/skb_top.bench
+
+early: early-slice early-top
+early-slice: $(SLICE)/synth.v
+	signoff run signoff/skb_slice.toml -D build=$(BUILD) --early $(SLICE)/synth.v --out $(BUILD)/signoff/skb_slice.early
+early-top: $(TOP)/synth.v
+	signoff run signoff/skb_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
+
+# PROTOCOL MODEL
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/murphi/model.mk is missing" >&2; exit 1
+endif
+
+# LAYOUT
+include flow/layout.mk
+include tests/tests.mk

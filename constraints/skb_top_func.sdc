@@ -1,0 +1,10 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+# MODE
+# Functional mode: the scan enable is held low, so every
+# clock gate follows its enable and every flop its data pin.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] skb_top.sdc]

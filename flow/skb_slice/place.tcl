@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+layout::open_stage 5_scan
+
+# Delay cells are kept for hold repair. As data buffers they cost 100 to
+# 300 ps a stage, and timing-driven placement would otherwise pick them.
+set_dont_use [get_lib_cells */HB*]
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN CHAINS
+set enable_pins [layout::stitch_chains $layout::results/chains.tsv]
+layout::buffer_scan_enable $enable_pins
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# CHECKS
+global_connect
+layout::check_supplies
+layout::check_macros
+layout::check_endpoints
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $layout::reports/area.rpt
+report_worst_slack -max > $layout::reports/slack.rpt
+report_tns >> $layout::reports/slack.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $layout::reports/paths.rpt
+report_design_area
+layout::save_stage 6_place
+
+# CONGESTION
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_report_file $layout::reports/congestion.rpt

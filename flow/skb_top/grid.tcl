@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+layout::open_stage 3_pins
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 runs at 10 um for each rail over the whole die, so every slice is fed
+# at the crossings that its own drop analysis assumes. M9 carries the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $feed_strap_width -pitch $feed_strap_pitch \
+  -offset [expr {$feed_strap_pitch / 4}] -spacing [expr {$feed_strap_pitch / 2 - $feed_strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $bump_strap_pitch \
+  -offset [expr {$bump_strap_pitch / 4}] -spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Wider cut pitches than the defaults, whose via arrays break the spacing
+# rules of V6 and V8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICE GRID
+define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells [list $descriptor_master $segment_master] -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+layout::check_supplies -floorplanning
+layout::save_stage 4_grid

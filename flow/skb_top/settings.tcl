@@ -1,0 +1,58 @@
+# VIEWS
+set block_lefs [list $::env(SLICE_LAYOUT)/skb_slice.lef \
+                  $::env(PLATFORM_DIR)/lef/fakeram_32x46.lef $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef]
+set block_libs [list $::env(SLICE_LAYOUT)/skb_slice.lib \
+                  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
+
+# FLOORPLAN
+set site asap7sc7p5t
+set die_area {0 0 499.392 250.56}
+set core_area {1.08 1.08 498.312 247.32}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# MACROS
+set slice_master skb_slice
+set slice_index_pattern {g_slice[^0-9]*([0-9]+)}
+set west_column 9.936
+set channel 9.936
+set control_column 36.288
+set spine 24.84
+set descriptor_master fakeram_32x46
+set segment_master fakeram7_256x32
+set segment_table_y 112.32
+set macro_halo 1.08
+set west_stage_pattern u_passthrough.west_*
+set east_stage_pattern u_passthrough.east_*
+
+# PINS
+set south_pin_layers {M5}
+set north_pin_layers {M5 M7}
+set side_pin_layers {M4 M6}
+set dma_pin_span 120.0
+set control_pin_span 34.0
+
+# GRID
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 5.4
+set strap_offset 2.7
+set feed_strap_width 1.6
+set feed_strap_pitch 10.0
+set bump_strap_width 1.6
+set bump_strap_pitch 25.0
+
+# SCAN
+set scan_flop_pattern SDFH*
+set scan_domains {clk {0 14} reg_clk {15 15}}
+set scan_max_chain 600
+set sync_first_stage_pattern *first_stage*
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# PLACEMENT
+set place_density 0.55
+set crossing_stages 6
+set crossing_buffer BUFx4_ASAP7_75t_R

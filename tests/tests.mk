@@ -1,0 +1,119 @@
+include tools/sim.mk
+
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-slice scan-shift-top scan-shift-fails
+
+# CELL MODELS
+# The kit models only the R flavor. The L and SL cells have the same
+# functions, so their models are renamed copies in the build folder.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+SIM_CELLS := $(BUILD)/sim/cells
+MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.sv))
+
+$(SIM_CELLS)/cells.f: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) > $@.new
+	for flavor in L SL; do \
+	  for model in $(CELL_MODELS); do \
+	    copy=$(@D)/$$(basename $$model .v)_$$flavor.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $$copy || exit 1; \
+	    echo $$copy >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+
+# FOUR-STATE CHECK AFTER RESET
+# Runs the RTL, or with XCHECK_NETLISTS the synthesized netlists of skb_top
+# and skb_slice, from an all-unknown start.
+XCHECK := $(BUILD)/xcheck
+XCHECK_NETLISTS ?=
+XCHECK_RTL := rtl/common/skb_sizes.sv $(filter-out rtl/common/skb_sizes.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.sv))
+XCHECK_SOURCES := $(if $(XCHECK_NETLISTS),$(MACRO_MODELS) $(XCHECK_NETLISTS),$(XCHECK_RTL)) tests/xcheck/xcheck_tb.sv
+XCHECK_SIMULATE := $(if $(XCHECK_NETLISTS),simulate_netlist,simulate_rtl)
+
+$(XCHECK)/files.f: $(XCHECK_SOURCES) $(if $(XCHECK_NETLISTS),$(SIM_CELLS)/cells.f) FORCE
+	@mkdir -p $(@D)
+	{ $(if $(XCHECK_NETLISTS),cat $(SIM_CELLS)/cells.f;) printf '%s\n' $(abspath $(XCHECK_SOURCES)); } > $@
+
+xcheck: $(XCHECK)/files.f
+	$(call $(XCHECK_SIMULATE),$<,xcheck_tb,,$(XCHECK)/xcheck.log); status=$$?; \
+	grep '^xcheck' $(XCHECK)/xcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^xcheck PASSED' $(XCHECK)/xcheck.log; then \
+	  echo "xcheck failed (exit $$status), see $(XCHECK)/xcheck.log"; exit 1; \
+	fi
+
+# Without a reset the sum valid flag must be unknown in the first cycle
+# checked, where a reset design has it low.
+xcheck-fails: $(XCHECK)/files.f
+	$(call $(XCHECK_SIMULATE),$<,xcheck_tb,+skip_reset,$(XCHECK)/skip_reset.log); status=$$?; \
+	grep '^xcheck' $(XCHECK)/skip_reset.log | head -5; \
+	if [ $$status -eq 0 ] || ! grep -q '^xcheck: sum_valid is unknown .*, release$$' $(XCHECK)/skip_reset.log \
+	    || ! grep -q '^xcheck FAILED' $(XCHECK)/skip_reset.log; then \
+	  echo "xcheck did not fail without a reset (exit $$status), see $(XCHECK)/skip_reset.log"; exit 1; \
+	fi; \
+	echo "xcheck fails without a reset, as it must"
+
+# SCAN SHIFT
+# Netlists are written from the placed databases, where the chains are
+# stitched. Slice k's chain i is the top's chain 16 + 20k + i.
+SCAN_DIR := $(BUILD)/scan
+SCAN_MARGIN ?= 64
+SCAN_SLICE_LAYOUT ?= $(BUILD)/skb_slice/layout
+SCAN_TOP_LAYOUT ?= $(BUILD)/skb_top/layout
+SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/skb_slice/netlist.v
+SCAN_TOP_NETLIST ?= $(SCAN_DIR)/skb_top/netlist.v
+SCAN_SLICE_CHAINS ?= $(SCAN_SLICE_LAYOUT)/chains.tsv
+SCAN_TOP_CHAINS ?= $(SCAN_TOP_LAYOUT)/chains.tsv
+SCAN_SLICE_OFFSETS ?= 16 36 56 76
+SCAN_BENCH := python3 tests/scan/scan_bench.py --margin $(SCAN_MARGIN)
+
+$(SCAN_DIR)/skb_slice/netlist.v: $(SCAN_SLICE_LAYOUT)/6_place.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	env DATABASE=$< NETLIST=$@ $(PNR) tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+$(SCAN_DIR)/skb_top/netlist.v: $(SCAN_TOP_LAYOUT)/6_place.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	env DATABASE=$< NETLIST=$@ $(PNR) tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+# $(call shift_chains,folder,top,netlists,chain lists)
+define shift_chains
+	@mkdir -p $(1)
+	$(SCAN_BENCH) --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+	  $(foreach list,$(4),--chains $(list)) --out $(1)/bench.sv
+	{ cat $(SIM_CELLS)/cells.f; printf '%s\n' $(abspath $(MACRO_MODELS) $(3) $(1)/bench.sv); } > $(1)/files.f
+	$(call simulate_netlist,$(1)/files.f,scan_shift_tb,,$(1)/shift.log); echo $$? > $(1)/status
+	grep -e '^scan shift' -e 'mismatch at' $(1)/shift.log | head -20
+endef
+
+scan_passed = { test "$$(cat $(1)/status)" -eq 0 && grep -q '^scan shift PASSED' $(1)/shift.log; }
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.f
+	$(call shift_chains,$(SCAN_DIR)/skb_slice,skb_slice,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_CHAINS))
+	@$(call scan_passed,$(SCAN_DIR)/skb_slice) || { echo "scan shift of skb_slice failed, see $(SCAN_DIR)/skb_slice"; exit 1; }
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.f
+	$(call shift_chains,$(SCAN_DIR)/skb_top,skb_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),\
+	  $(SCAN_TOP_CHAINS) $(foreach offset,$(SCAN_SLICE_OFFSETS),$(SCAN_SLICE_CHAINS):$(offset)))
+	@$(call scan_passed,$(SCAN_DIR)/skb_top) || { echo "scan shift of skb_top failed, see $(SCAN_DIR)/skb_top"; exit 1; }
+
+# Two bad chain lists of the slice: the first chain one flop longer than
+# stitched, which the simulation must catch, and the last chain left out,
+# which the bench generator must refuse.
+scan-shift-fails: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.f
+	@mkdir -p $(SCAN_DIR)/bad_length $(SCAN_DIR)/missing_chain
+	awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = $$3 + 1 } { print }' $(SCAN_SLICE_CHAINS) > $(SCAN_DIR)/bad_length/chains.tsv
+	$(call shift_chains,$(SCAN_DIR)/bad_length,skb_slice,$(SCAN_SLICE_NETLIST),$(SCAN_DIR)/bad_length/chains.tsv)
+	@! $(call scan_passed,$(SCAN_DIR)/bad_length) || { echo "scan shift passed a chain list with a wrong length"; exit 1; }
+	grep -q '^scan: chain 0 mismatch at shift' $(SCAN_DIR)/bad_length/shift.log
+	sed '$$d' $(SCAN_SLICE_CHAINS) > $(SCAN_DIR)/missing_chain/chains.tsv
+	if $(SCAN_BENCH) --top skb_slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_DIR)/missing_chain/chains.tsv \
+	    --out $(SCAN_DIR)/missing_chain/bench.sv > $(SCAN_DIR)/missing_chain/bench.log 2>&1; then \
+	  echo "the bench generator took a chain list with a chain missing"; exit 1; \
+	fi
+	grep 'is in no chain list' $(SCAN_DIR)/missing_chain/bench.log
+	@echo "scan shift fails on both bad chain lists, as it must"
