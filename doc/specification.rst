@@ -85,13 +85,14 @@ The beat count and the four heads are then written to the descriptor.
 
 Reading.
 The first decoder beat of a ``RESIDENT`` tag makes it ``READING``.
+A first beat for a tag that is being prefetched waits until the prefetch has ended.
 The top walks each slice's chain and hands the segments to the slice in order.
 A slice frees each segment once it has read it.
 The tag becomes ``FREE`` once its last segment has been handed to every slice, its refetch has ended and the decoder's last beat has been taken.
 A decoder that ends early still gets every segment handed, and the slices drop them.
 
 Eviction.
-When the writer or a demand refetch needs a segment of a slice that has none free, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
+When the writer is down to its last grant in a slice that has no free segment, or a demand refetch needs a segment there, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
 The search is pipelined over two stages and sees the table as it was two cycles earlier.
 Every change of a tag's state goes through one table port, one change a cycle, and the port reads the entry's state again before it writes it.
 The claim of the search's result therefore checks again that the victim is still ``RESIDENT``.
@@ -103,7 +104,8 @@ Then ``SPILL_END`` carries the four line counts in its header, and the tag becom
 The descriptor keeps only the beat count, so the header is the only record of each slice's line count.
 
 Tensors larger than the store.
-When the writer finds no victim, the tensor being written is spilled from its head, oldest closed segment of the slice that is short first, while writing goes on.
+When the writer finds no victim and a slice has no grant left, the tensor being written is spilled from its head, one oldest closed segment of that slice at a time, while writing goes on.
+A tensor that fits the store exactly is therefore never spilled.
 At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole and its line 0 is always in the DMA's memory when its decoder layer starts.
 Its refetch then streams during its decoder layer into segments that the decoder frees.
 The throughput goal applies only while a tensor is on chip.
@@ -112,7 +114,7 @@ Refetching.
 A refetch first sends ``FETCH_HDR`` and learns each slice's line count from ``HDR_DATA``.
 It reserves a line in a granted segment before each ``FETCH_LINE``, so inbound data always has room.
 A segment is linked into the chain and, if the tag is being read, handed to the slice once all its lines have been written.
-A demand refetch starts when the decoder asks for a ``SPILLED`` tag, or takes over the prefetch of the tag it asks for.
+A demand refetch starts when the decoder asks for a ``SPILLED`` tag.
 It may evict any ``RESIDENT`` tag, the search's victim, and otherwise waits for segments that the decoder or a spill frees.
 A prefetch starts when no refetch is running, for the ``SPILLED`` tag with the smallest consumer layer within the prefetch distance of the current layer (``LAYER`` register).
 A prefetch never evicts and never waits.
@@ -121,6 +123,7 @@ It then reserves them at once, and otherwise the tag stays ``SPILLED`` and the p
 So a demand refetch never waits behind a prefetch for longer than the prefetch's own transfer.
 
 Priorities for free segments, highest first: a demand refetch, the writer, a prefetch.
+A grant that a slice holds past the end of its tensor holds no data, so the ``FREE`` register counts it as free.
 
 Messages.
 An inbound ``LINE_DATA`` is taken only when its tag, slice and line equal those of the oldest outstanding ``FETCH_LINE``.
@@ -132,7 +135,7 @@ Data spilled to the DMA before it is not used again, because the DMA discards ev
 The block cannot tell a line returned late from before the reset from a new one with the same tag, slice and line, so the DMA's discard rule is needed and the block's own check only drops lines that match nothing.
 
 Decisions from the protocol model.
-We checked the residency rules in two Murphi models before the RTL, as described below, and changed three rules.
+We checked the residency rules in two Murphi models before the RTL, as described below, and changed two rules and added one.
 
 - A demand refetch may evict any ``RESIDENT`` tag.
   With the earlier rule, which allowed only a later consumer layer, the model deadlocked: the decoder waited for a spilled tag of layer 1 while a tag of layer 0, written after the decoder had asked, filled the store.
@@ -140,6 +143,7 @@ We checked the residency rules in two Murphi models before the RTL, as described
 - A prefetch leaves two free segments a slice to the writer while a tensor is being written.
   Without them, the writer evicted a prefetched tag and the next prefetch brought it back into the segments the writer needed, again and again.
 - A tag becomes ``RESIDENT`` only when every slice has closed its last segment, so a victim's chain is always complete.
+  This one was decided for the RTL and is not a finding of the model.
 
 Protocol model
 --------------
@@ -152,7 +156,7 @@ The block has the lifetime table, the store, the writer, one spill engine, one r
 The DMA has its input buffer, separate write and read queues (a read may pass a queued write), its memory and headers, and credits both ways.
 ``rst_n`` may come at any time, and the DMA may keep one line from before it and return it ahead of its new answers.
 A flit that a state does not expect fails an assertion.
-The pipeline model (``residency_pipeline.m``) clocks the lifetime table, the two-stage eviction search, the two-stage prefetch scheduler and the table port with its priorities, cycle by cycle.
+The pipeline model (``residency_pipeline.m``) clocks the lifetime table, the two-stage eviction search, the prefetch scheduler and the table port with its priorities, cycle by cycle.
 
 They check:
 
@@ -164,9 +168,9 @@ They check:
 =================  ====  ======  ========  =====  =======  ==========  =======
 run                tags  slices  segments  lines  credits  states      time
 =================  ====  ======  ========  =====  =======  ==========  =======
-link_one_slice     2     1       2         3      1 and 1  1,130,782   28 s
-link_two_slices    2     2       1         2      1 and 1  3,288,784   118 s
-pipeline           3                                       41,217      5 s
+link_one_slice     2     1       2         3      1 and 1  1,125,054   31 s
+link_two_slices    2     2       1         2      1 and 1  3,280,960   137 s
+pipeline           3                                       44,115      6 s
 =================  ====  ======  ========  =====  =======  ==========  =======
 
 Segments are a slice's store, lines the most lines of a tensor in one slice, and credits those of the DMA's input buffer and of the block's receive buffer.
@@ -180,6 +184,7 @@ The models leave out:
 - the descriptor and segment table ports,
 - the decoder's early end and extra beats, and ``TCFG`` writes,
 - the prefetch distance (every spilled tag is a candidate) and the pause before a refused prefetch is tried again,
+- the window check of the RTL's prefetch scheduler, a third stage ahead of the two that the model has,
 - credit pulses in flight (a credit returns in the step that frees the entry).
 
 Pipeline

@@ -1,0 +1,189 @@
+// Hands the segments of the tag being read to the slices, from its chains or from its refetch.
+module chain_reader (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // TENSOR
+  input  logic          start,
+  input  logic [4:0]    start_tag,
+  input  logic          start_stream,        // segments come from the refetch
+  input  logic          release_tag,         // the tag has been freed
+  output logic          busy,
+  output logic [4:0]    tag,
+  output logic          opened,              // pulse, descriptor read
+  output logic [13:0]   opened_beats,
+  output logic          done,                // every slice has its last segment
+
+  // TABLES
+  output logic          descriptor_request,
+  input  logic          descriptor_grant,
+  input  logic [37:0]   descriptor_data,
+  output logic          entry_request,
+  output logic [7:0]    entry_address,
+  input  logic          entry_grant,
+  input  logic [16:0]   entry_data,
+
+  // REFETCHED SEGMENTS
+  input  logic [3:0]    stream_valid,
+  input  logic [23:0]   stream_id,
+  input  logic [15:0]   stream_lines,
+  input  logic [3:0]    stream_end,
+  output logic [3:0]    stream_take,
+
+  // SLICE PORTS
+  output logic [3:0]    rseg_valid,
+  output logic [23:0]   rseg_id,
+  output logic [15:0]   rseg_lines,
+  output logic [3:0]    rseg_end,
+  input  logic [3:0]    rfree_valid
+);
+
+  logic        stream;
+  logic        heads_known;
+  logic        waiting;
+  logic [23:0] current;
+  logic [3:0]  slice_done;
+  logic [3:0]  room;
+  logic [1:0]  reading_slice;
+  logic        reading;
+  logic        entry_waiting;
+  logic [3:0]  hand_chain;
+
+  assign done = busy && heads_known && (&slice_done);
+
+  // SEGMENTS HELD BY EACH SLICE
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic [1:0] held;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= held + 2'(rseg_valid[k]) - 2'(rfree_valid[k]);
+      end
+    end
+
+    // A grant in this cycle or the last is not counted yet
+    assign room[k] = held == 2'd0 || (held == 2'd1 && !rseg_valid[k]);
+  end
+
+  // DESCRIPTOR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      descriptor_request <= 1'b0;
+      waiting <= 1'b0;
+      heads_known <= 1'b0;
+      opened <= 1'b0;
+    end else begin
+      opened <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        descriptor_request <= 1'b1;
+        heads_known <= 1'b0;
+      end
+      if (descriptor_grant) begin
+        descriptor_request <= 1'b0;
+        waiting <= 1'b1;
+      end
+      if (waiting) begin
+        waiting <= 1'b0;
+        heads_known <= 1'b1;
+        opened <= 1'b1;
+      end
+      if (release_tag) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      tag <= start_tag;
+      stream <= start_stream;
+    end
+    if (waiting) begin
+      opened_beats <= descriptor_data[37:24];
+    end
+  end
+
+  // CHAIN WALK
+  // One entry read at a time, for the lowest slice with room.
+  logic [1:0] pick;
+  logic       pick_valid;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (room[k] && !slice_done[k]) begin
+        pick_valid = 1'b1;
+        pick = 2'(k);
+      end
+    end
+  end
+
+  assign entry_address = {reading_slice, current[6*reading_slice +: 6]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_request <= 1'b0;
+      reading <= 1'b0;
+      entry_waiting <= 1'b0;
+    end else begin
+      if (busy && heads_known && !stream && !reading && pick_valid) begin
+        entry_request <= 1'b1;
+        reading <= 1'b1;
+        reading_slice <= pick;
+      end
+      if (entry_grant) begin
+        entry_request <= 1'b0;
+        entry_waiting <= 1'b1;
+      end
+      if (entry_waiting) begin
+        entry_waiting <= 1'b0;
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_hand
+    assign hand_chain[k] = entry_waiting && reading_slice == 2'(k);
+    assign stream_take[k] = busy && heads_known && stream && stream_valid[k] && room[k] && !slice_done[k];
+  end
+
+  // HAND OVER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rseg_valid <= '0;
+      slice_done <= '0;
+    end else begin
+      rseg_valid <= hand_chain | stream_take;
+      if (start) begin
+        slice_done <= '0;
+      end else begin
+        slice_done <= slice_done | (hand_chain & {4{entry_data[6]}}) | (stream_take & stream_end);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_output
+    always_ff @(posedge clk) begin
+      if (waiting) begin
+        current[6*k +: 6] <= descriptor_data[6*k +: 6];
+      end else if (hand_chain[k]) begin
+        current[6*k +: 6] <= entry_data[5:0];
+      end
+      if (hand_chain[k]) begin
+        rseg_id[6*k +: 6] <= current[6*k +: 6];
+        rseg_lines[4*k +: 4] <= entry_data[10:7];
+        rseg_end[k] <= entry_data[6];
+      end else if (stream_take[k]) begin
+        rseg_id[6*k +: 6] <= stream_id[6*k +: 6];
+        rseg_lines[4*k +: 4] <= stream_lines[4*k +: 4];
+        rseg_end[k] <= stream_end[k];
+      end
+    end
+  end
+
+endmodule
