@@ -287,10 +287,10 @@ class SkipBuffer:
             tensor.held[k] = 0
         tensor.lines = None
 
-    def _victim(self, later_than=-1):
+    def _victim(self):
         best = None
         for tag, tensor in enumerate(self.tensors):
-            if tensor.state != "RESIDENT" or tensor.consumer <= later_than:
+            if tensor.state != "RESIDENT":
                 continue
             if best is None or tensor.consumer > self.tensors[best].consumer:
                 best = tag
@@ -344,13 +344,14 @@ class SkipBuffer:
         counts = self._fetch_header(tag)
         segments = [segments_for(count) for count in counts]
 
+        # A demand refetch may evict any RESIDENT tag, because the decoder waits for it.
         # Evict before reusing a segment that the decoder has read, so these spills are the most the block can make.
         for n in range(max(segments)):
             for k in range(SLICES):
                 if n >= segments[k]:
                     continue
                 if not self.free[k]:
-                    victim = self._victim(later_than=tensor.consumer)
+                    victim = self._victim()
                     if victim is not None:
                         self._spill(victim)
                     elif tensor.held[k]:

@@ -84,21 +84,24 @@ def test_eviction_takes_largest_consumer_lowest_tag():
 def test_demand_refetch_returns_the_spilled_data():
     buffer = SkipBuffer()
     buffer.configure(0, consumer=7, scale=255, shift=9)
+    buffer.configure(1, consumer=9)
     skips = dense(128, 10)
     buffer.write(0, skips)
     buffer.write(1, dense(800, 11))
     assert buffer.spilled_tags() == [0]
 
+    # Tag 1 is evicted for the refetch and lies outside the prefetch window.
     activations = dense(128, 12)
     assert buffer.read(0, activations) == expected(skips, activations, 255, 9)
-    assert buffer.traffic[-1] == ("fetch", 0, "demand", (72, 72, 72, 72))
+    assert ("fetch", 0, "demand", (72, 72, 72, 72)) in buffer.traffic
+    assert buffer.spilled_tags() == [0, 1]
     assert buffer.flits["FETCH_HDR"] == 1
     assert buffer.flits["FETCH_LINE"] == 288
     assert buffer.memory[(0, 2, 71)] != 0
 
 
-def test_refetch_evicts_only_later_tags():
-    # Y at layer 13 must stream through its own segments rather than evict X at layer 12.
+def test_demand_refetch_evicts_the_farthest_resident_tag():
+    # Y at layer 13 evicts X at layer 12, the farthest RESIDENT tag, because the decoder waits for Y.
     buffer = SkipBuffer()
     x, y, z = 0, 1, 2
     buffer.configure(x, consumer=12)
@@ -113,12 +116,12 @@ def test_refetch_evicts_only_later_tags():
 
     activations = dense(128, 23)
     assert buffer.read(y, activations) == expected(skips, activations, 0, 0)
-    assert buffer.spilled_tags() == [y]
-    assert buffer.state(x) == "RESIDENT"
-    assert buffer.free == [1] * 4
+    assert buffer.spilled_tags() == [y, x]
+    assert buffer.state(x) == "SPILLED"
+    assert buffer.state(z) == "RESIDENT"
 
 
-def test_refetch_evicts_a_later_tag():
+def test_demand_refetch_evicts_the_later_tag_first():
     buffer = SkipBuffer()
     x, y, w = 0, 1, 2
     buffer.configure(x, consumer=12)
@@ -133,18 +136,22 @@ def test_refetch_evicts_a_later_tag():
 
     activations = dense(128, 33)
     assert buffer.read(x, activations) == expected(skips, activations, 0, 0)
-    assert buffer.spilled_tags() == [x, y]
-    assert buffer.state(w) == "RESIDENT"
+    # The farthest tag goes first, and the nearer one only when the store is still short.
+    assert buffer.spilled_tags() == [x, y, w]
 
 
-def test_refetch_with_no_later_tag_and_no_free_segment_blocks():
+def test_demand_refetch_evicts_an_earlier_tag_rather_than_wait():
+    # With only a later-layer victim allowed, this read deadlocked: tag 1 fills the store and no segment is ever freed.
     buffer = SkipBuffer()
-    buffer.write(0, dense(500, 40))
+    skips = dense(500, 40)
+    buffer.write(0, skips)
     buffer.write(1, dense(910, 41))
     assert buffer.spilled_tags() == [0]
     assert buffer.free == [0] * 4
-    with pytest.raises(ModelError):
-        buffer.read(0, dense(500, 42))
+
+    activations = dense(500, 42)
+    assert buffer.read(0, activations) == expected(skips, activations, 0, 0)
+    assert buffer.spilled_tags() == [0, 1]
 
 
 # PREFETCH
