@@ -127,3 +127,35 @@ Second reading of the plan
      - serious
      - A low ``dma_link_up`` cancels every earlier request at the DMA, and the block drops any ``LINE_DATA`` that matches no outstanding ``FETCH_LINE``, setting ``ERR.dma``.
      - bench ``test=reset`` with the DMA model returning a stale line after reset
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models of the residency protocol (``make model``) were run before the residency RTL was written.
+Each rule was also cleared in turn (``make model-rules``), and every such run fails with a counterexample.
+Two rules of the plan changed as a result, and the change was checked the same way, by working the R3 case and the new cases through both models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - With a demand refetch allowed to evict only a later tag, tag 0 (layer 1) was spilled by tag 1 (layer 0), the decoder asked for tag 0, and tag 1 then filled the store: the refetch waited for ever.
+     - serious
+     - A demand refetch may evict any ``RESIDENT`` tag. R3's loop cannot return, because a prefetch never evicts and the tag that a demand refetch serves is ``READING``.
+     - Murphi message model ``link_one_slice`` and ``link_two_slices``; bench ``test=eviction``; reference model test of the earlier-layer victim
+   * - P2
+     - A prefetch took the segments that the writer needed, the writer evicted the prefetched tag, and the next prefetch brought it back, without end.
+     - serious
+     - While a tensor is being written, a prefetch leaves two free segments a slice to the writer.
+     - Murphi message model
+   * - P3
+     - A two-cycle-old search result claimed a tag that the decoder had taken in between, so a ``READING`` tag was spilled.
+     - serious
+     - Every state change goes through one table port, which reads the state again before it writes it.
+     - Murphi cycle model ``pipeline``; bench ``test=eviction`` sweep of decoder starts
