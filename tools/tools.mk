@@ -47,5 +47,5 @@ python3 tools/eqcheck_job.py --top $(1) --reference $(2) --hints $(3) \
   $(foreach output,$(7),--drop-output $(output)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
   --threads $(SYNTH_THREADS) --wall $(EQCHECK_WALL) --out $(8)
 cd -P $(8) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-  grep -h Verdict $(8)/run.log; exit $$status
+  grep -h Verdict run.log; exit $$status
 endef
