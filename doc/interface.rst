@@ -258,7 +258,7 @@ port                   dir    width  meaning
 ``wclose_end``         out    1      it is the tensor's last segment
 ``rseg_valid``         in     1      a segment to read, in chain order
 ``rseg_id``            in     6      its number
-``rseg_lines``         in     4      lines to read in it, 1 to 8
+``rseg_last_line``     in     3      index of the last line to read in it, 0 to 7
 ``rseg_end``           in     1      last segment of the tensor
 ``rfree_valid``        out    1      the slice has read a segment to its end, or dropped it
 ``rfree_id``           out    6      its number

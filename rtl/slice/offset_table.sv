@@ -1,9 +1,10 @@
-// Next group offset for each of the 32 start offsets in a line.
+// Byte counts of a line and the table of next group offsets.
 module offset_table (
-  input  logic [255:0] line,
-  input  logic [15:0]  next_start,   // bytes 1 and 0 of the following line
-  output logic [191:0] next_offset,  // entry o in bits [6o+5:6o], 2 to 49
-  output logic [5:0]   start_offset  // next offset of a group at byte 0 of the following line
+  input  logic [255:0] incoming,        // line entering the window
+  output logic [127:0] incoming_ones,   // ones in byte b in bits [4b+3:4b]
+  input  logic [127:0] line_ones,       // byte counts of the line the table is for
+  output logic [191:0] next_offset,     // entry o in bits [6o+5:6o], 2 to 49
+  output logic [5:0]   start_offset     // next offset of a group at byte 0 of the incoming line
 );
 
   // Ones in a byte by a small parallel counter of full and half adders
@@ -43,21 +44,24 @@ module offset_table (
   endfunction
 
   // BYTE COUNTS
-  logic [32:0][3:0] ones;
-  logic [3:0]       ones_second;
-
   for (genvar index = 0; index < 32; index++) begin : g_byte
-    assign ones[index] = ones_in_byte(line[8*index +: 8]);
+    assign incoming_ones[4*index +: 4] = ones_in_byte(incoming[8*index +: 8]);
   end
 
-  assign ones[32] = ones_in_byte(next_start[7:0]);
-  assign ones_second = ones_in_byte(next_start[15:8]);
-
   // TABLE
+  // Entry 31 takes its second byte from the incoming line.
+  logic [32:0][3:0] ones;
+
+  for (genvar index = 0; index < 32; index++) begin : g_ones
+    assign ones[index] = line_ones[4*index +: 4];
+  end
+
+  assign ones[32] = incoming_ones[3:0];
+
   for (genvar offset = 0; offset < 32; offset++) begin : g_entry
     assign next_offset[6*offset +: 6] = 6'(offset + 2) + 6'(ones[offset]) + 6'(ones[offset+1]);
   end
 
-  assign start_offset = 6'd2 + 6'(ones[32]) + 6'(ones_second);
+  assign start_offset = 6'd2 + 6'(incoming_ones[3:0]) + 6'(incoming_ones[7:4]);
 
 endmodule

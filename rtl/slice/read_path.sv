@@ -9,7 +9,7 @@ module read_path #(
   // segments to read
   input  logic         rseg_valid,
   input  logic [5:0]   rseg_id,
-  input  logic [3:0]   rseg_lines,
+  input  logic [2:0]   rseg_last_line,
   input  logic         rseg_end,
   output logic         rfree_valid,
   output logic [5:0]   rfree_id,
@@ -41,33 +41,34 @@ module read_path #(
   logic stall;
 
   // SEQUENCER
-  logic tensor_open;
-  logic tensor_close;
-  logic line_release;
-  logic line_arrival;
-  logic fetch_done;
-  logic lines_pending;
+  logic       line_arrival;
+  logic [1:0] line_epoch;
+  logic       line_last;
+  logic       line_taken;
+  logic [1:0] window_epoch;
+  logic [1:0] window_count;
 
   read_sequencer #(
-    .WINDOW_LINES (3 + BUFFER_LINES)
+    .WINDOW_LINES (3),
+    .BUFFER_LINES (BUFFER_LINES)
   ) u_read_sequencer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rseg_valid    (rseg_valid),
-    .rseg_id       (rseg_id),
-    .rseg_lines    (rseg_lines),
-    .rseg_end      (rseg_end),
-    .rfree_valid   (rfree_valid),
-    .rfree_id      (rfree_id),
-    .rd_req_valid  (rd_req_valid),
-    .rd_req_line   (rd_req_line),
-    .rd_data_valid (rd_data_valid),
-    .tensor_open   (tensor_open),
-    .tensor_close  (tensor_close),
-    .line_release  (line_release),
-    .line_arrival  (line_arrival),
-    .fetch_done    (fetch_done),
-    .lines_pending (lines_pending)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rseg_valid     (rseg_valid),
+    .rseg_id        (rseg_id),
+    .rseg_last_line (rseg_last_line),
+    .rseg_end       (rseg_end),
+    .rfree_valid    (rfree_valid),
+    .rfree_id       (rfree_id),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_line    (rd_req_line),
+    .rd_data_valid  (rd_data_valid),
+    .window_epoch   (window_epoch),
+    .window_count   (window_count),
+    .line_taken     (line_taken),
+    .line_arrival   (line_arrival),
+    .line_epoch     (line_epoch),
+    .line_last      (line_last)
   );
 
   // UNPACKER
@@ -97,11 +98,11 @@ module read_path #(
     .stall            (stall),
     .rd_data          (rd_data),
     .line_arrival     (line_arrival),
-    .fetch_done       (fetch_done),
-    .lines_pending    (lines_pending),
-    .tensor_open      (tensor_open),
-    .tensor_close     (tensor_close),
-    .line_release     (line_release),
+    .line_epoch       (line_epoch),
+    .line_last        (line_last),
+    .line_taken       (line_taken),
+    .window_epoch     (window_epoch),
+    .window_count     (window_count),
     .select_mask      (select_mask),
     .group_valid      (group_valid),
     .group_mask       (group_mask),

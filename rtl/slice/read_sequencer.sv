@@ -1,6 +1,7 @@
 // Segment queue, line read requests and segment frees of the read side.
 module read_sequencer #(
-  parameter int WINDOW_LINES = 6     // window and line buffer of the unpacker
+  parameter int WINDOW_LINES = 3,
+  parameter int BUFFER_LINES = 3
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -8,7 +9,7 @@ module read_sequencer #(
   // slice ports
   input  logic       rseg_valid,
   input  logic [5:0] rseg_id,
-  input  logic [3:0] rseg_lines,
+  input  logic [2:0] rseg_last_line,
   input  logic       rseg_end,
   output logic       rfree_valid,
   output logic [5:0] rfree_id,
@@ -19,20 +20,21 @@ module read_sequencer #(
   input  logic       rd_data_valid,
 
   // unpacker
-  input  logic       tensor_open,
-  input  logic       tensor_close,
-  input  logic       line_release,
+  input  logic [1:0] window_epoch,    // tensor count of the open tensor, modulo 4
+  input  logic [1:0] window_count,
+  input  logic       line_taken,
   output logic       line_arrival,
-  output logic       fetch_done,
-  output logic       lines_pending
+  output logic [1:0] line_epoch,
+  output logic       line_last        // last line of its tensor
 );
 
-  localparam int CREDIT_BITS = $clog2(WINDOW_LINES + 1);
+  localparam int HELD_LIMIT = WINDOW_LINES + BUFFER_LINES;
+  localparam int HELD_BITS = $clog2(HELD_LIMIT + 1);
 
   // SEGMENT INPUT REGISTER
   logic       arrived_valid;
   logic [5:0] arrived_id;
-  logic [3:0] arrived_lines;
+  logic [2:0] arrived_last_line;
   logic       arrived_end;
 
   always_ff @(posedge clk) begin
@@ -42,135 +44,116 @@ module read_sequencer #(
       arrived_valid <= rseg_valid;
     end
     arrived_id <= rseg_id;
-    arrived_lines <= rseg_lines;
+    arrived_last_line <= rseg_last_line;
     arrived_end <= rseg_end;
   end
 
   // SEGMENT QUEUE
   // The top keeps at most two read segments outstanding, and a segment
   // leaves the queue in the cycle its free is registered, so two entries
-  // never overflow.
+  // never overflow. A segment that arrives at an empty queue is read from
+  // the input register in the same cycle, and stored only if lines remain.
   logic [1:0] queue_filled;
   logic       queue_head;
   logic       queue_tail;
   logic [5:0] queue_id [2];
   logic [2:0] queue_last_line [2];
   logic [1:0] queue_end;
+  logic       bypass;
   logic       head_valid;
   logic [5:0] head_id;
   logic [2:0] head_last_line;
   logic       head_end;
   logic       queue_pop;
+  logic       queue_push;
 
   assign queue_tail = queue_head ^ queue_filled[queue_head];
-  assign head_valid = queue_filled[queue_head];
-  assign head_id = queue_id[queue_head];
-  assign head_last_line = queue_last_line[queue_head];
-  assign head_end = queue_end[queue_head];
+  assign bypass = ~queue_filled[queue_head] & arrived_valid;
+  assign head_valid = queue_filled[queue_head] | arrived_valid;
+  assign head_id = bypass ? arrived_id : queue_id[queue_head];
+  assign head_last_line = bypass ? arrived_last_line : queue_last_line[queue_head];
+  assign head_end = bypass ? arrived_end : queue_end[queue_head];
+  assign queue_push = arrived_valid & ~(bypass & queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_filled <= 2'b00;
       queue_head <= 1'b0;
     end else begin
-      if (queue_pop) begin
+      if (queue_pop && !bypass) begin
         queue_filled[queue_head] <= 1'b0;
         queue_head <= ~queue_head;
       end
-      if (arrived_valid) begin
+      if (queue_push) begin
         queue_filled[queue_tail] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrived_valid) begin
+    if (queue_push) begin
       queue_id[queue_tail] <= arrived_id;
-      queue_last_line[queue_tail] <= 3'(arrived_lines - 4'd1);
+      queue_last_line[queue_tail] <= arrived_last_line;
       queue_end[queue_tail] <= arrived_end;
     end
   end
 
-  // FETCH STATE
-  typedef enum logic [1:0] {
-    IDLE,
-    FETCH,
-    DONE,
-    DRAIN
-  } fetch_state_t;
+  // ISSUE
+  // Lines are read in chain order as soon as there is room, also before
+  // the decoder reaches their tensor. Each line carries the count of its
+  // tensor, and the lead of that count over the unpacker's open tensor
+  // decides what may be read:
+  //   0  lines of the open tensor, up to the window and the buffer
+  //   1  lines of the next tensor, no more than the buffer holds
+  //   2  nothing until the open tensor closes
+  //   3  the open tensor ended early, its remaining segments are dropped
+  logic [1:0]           issue_epoch;
+  logic [1:0]           lead;
+  logic [2:0]           line_index;
+  logic [HELD_BITS-1:0] outside;       // lines requested and not yet taken
+  logic                 room;
+  logic                 issue;
+  logic                 segment_read;
+  logic                 tensor_read;
+  logic                 drop;
 
-  fetch_state_t           state;
-  logic                   open_pending;
-  logic [2:0]             line_index;
-  logic [CREDIT_BITS-1:0] held;          // lines in the window, buffer or in flight
-  logic                   issue;
-  logic                   segment_read;
-  logic                   drop;
+  assign lead = issue_epoch - window_epoch;
 
-  assign issue = (state == FETCH) & ~tensor_close & head_valid & (held != CREDIT_BITS'(WINDOW_LINES));
+  always_comb begin
+    case (lead)
+      2'd0:    room = ({1'b0, outside} + (HELD_BITS + 1)'(window_count)) < (HELD_BITS + 1)'(HELD_LIMIT);
+      2'd1:    room = outside < HELD_BITS'(BUFFER_LINES);
+      default: room = 1'b0;
+    endcase
+  end
+
+  assign issue = head_valid & room;
   assign segment_read = issue & (line_index == head_last_line);
-  assign drop = (state == DRAIN) & head_valid;
+  assign tensor_read = segment_read & head_end;
+  assign drop = head_valid & (lead == 2'd3);
   assign queue_pop = segment_read | drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      open_pending <= 1'b0;
+      issue_epoch <= 2'd0;
       line_index <= 3'd0;
+      outside <= '0;
     end else begin
-      if (tensor_open) begin
-        open_pending <= 1'b1;
+      if (tensor_read || (drop && head_end)) begin
+        issue_epoch <= issue_epoch + 2'd1;
       end
-
-      case (state)
-        IDLE: begin
-          if (open_pending || tensor_open) begin
-            state <= FETCH;
-            open_pending <= 1'b0;
-            line_index <= 3'd0;
-          end
-        end
-        FETCH: begin
-          if (tensor_close) begin
-            state <= DRAIN;
-          end else if (segment_read) begin
-            line_index <= 3'd0;
-            if (head_end) begin
-              state <= DONE;
-            end
-          end else if (issue) begin
-            line_index <= line_index + 3'd1;
-          end
-        end
-        DONE: begin
-          if (tensor_close) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          if (drop && head_end) begin
-            state <= IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  assign fetch_done = state == DONE;
-
-  // A tensor that ends early drops the rest of its window, so the credits
-  // start again from zero.
-  always_ff @(posedge clk) begin
-    if (!rst_n || tensor_close) begin
-      held <= '0;
-    end else if (issue && !(line_release && held != '0)) begin
-      held <= held + 1'b1;
-    end else if (!issue && line_release && held != '0) begin
-      held <= held - 1'b1;
+      if (queue_pop) begin
+        line_index <= 3'd0;
+      end else if (issue) begin
+        line_index <= line_index + 3'd1;
+      end
+      outside <= outside + HELD_BITS'(issue) - HELD_BITS'(line_taken);
     end
   end
 
   // REQUEST REGISTER
+  logic [2:0] request_tag;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_req_valid <= 1'b0;
@@ -183,21 +166,24 @@ module read_sequencer #(
     end
   end
 
-  // LINES IN FLIGHT
-  // Data returns two cycles after the request register. Requests made
-  // before a tensor closed are forgotten, so their lines are not taken.
-  logic [1:0] flight;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight <= 2'b00;
-    end else begin
-      flight <= {flight[0] & ~tensor_close, rd_req_valid & ~tensor_close};
+    if (issue) begin
+      request_tag <= {issue_epoch, tensor_read};
     end
   end
 
-  assign line_arrival = flight[1] & ~tensor_close;
-  assign lines_pending = rd_req_valid | flight[0] | flight[1];
+  // LINE TAGS
+  // Read data returns exactly two cycles after the request register.
+  logic [2:0] flight_tag [2];
+
+  always_ff @(posedge clk) begin
+    flight_tag[0] <= request_tag;
+    flight_tag[1] <= flight_tag[0];
+  end
+
+  assign line_arrival = rd_data_valid;
+  assign line_epoch = flight_tag[1][2:1];
+  assign line_last = flight_tag[1][0];
 
   // FREE REGISTER
   always_ff @(posedge clk) begin
@@ -228,5 +214,8 @@ module read_sequencer #(
 
   read_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_data_valid == issued[1]);
+
+  taken_line_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    line_taken |-> outside != '0);
 
 endmodule

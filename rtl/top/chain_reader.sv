@@ -26,14 +26,14 @@ module chain_reader (
   // REFETCHED SEGMENTS
   input  logic [3:0]    stream_valid,
   input  logic [23:0]   stream_id,
-  input  logic [15:0]   stream_lines,
+  input  logic [11:0]   stream_last_line,
   input  logic [3:0]    stream_end,
   output logic [3:0]    stream_take,
 
   // SLICE PORTS
   output logic [3:0]    rseg_valid,
   output logic [23:0]   rseg_id,
-  output logic [15:0]   rseg_lines,
+  output logic [11:0]   rseg_last_line,
   output logic [3:0]    rseg_end,
   input  logic [3:0]    rfree_valid
 );
@@ -176,11 +176,11 @@ module chain_reader (
       end
       if (hand_chain[k]) begin
         rseg_id[6*k +: 6] <= current[6*k +: 6];
-        rseg_lines[4*k +: 4] <= entry_data[10:7];
+        rseg_last_line[3*k +: 3] <= 3'(entry_data[10:7] - 4'd1);
         rseg_end[k] <= entry_data[6];
       end else if (stream_take[k]) begin
         rseg_id[6*k +: 6] <= stream_id[6*k +: 6];
-        rseg_lines[4*k +: 4] <= stream_lines[4*k +: 4];
+        rseg_last_line[3*k +: 3] <= stream_last_line[3*k +: 3];
         rseg_end[k] <= stream_end[k];
       end
     end

@@ -8,7 +8,7 @@ module read_path_tb;
   logic         rst_n;
   logic         rseg_valid;
   logic [5:0]   rseg_id;
-  logic [3:0]   rseg_lines;
+  logic [2:0]   rseg_last_line;
   logic         rseg_end;
   logic         rfree_valid;
   logic [5:0]   rfree_id;
@@ -34,7 +34,7 @@ module read_path_tb;
     .scan_en        (1'b0),
     .rseg_valid     (rseg_valid),
     .rseg_id        (rseg_id),
-    .rseg_lines     (rseg_lines),
+    .rseg_last_line (rseg_last_line),
     .rseg_end       (rseg_end),
     .rfree_valid    (rfree_valid),
     .rfree_id       (rfree_id),
@@ -59,6 +59,8 @@ module read_path_tb;
 
   // SETTINGS
   int latency_limit = 7;
+  int run_shortest = 6;        // groups of a tensor in the back-to-back run
+  int run_longest = 24;
   int errors = 0;
   int cycle = 0;
   int ready_percent = 100;     // chance that the NPU takes a sum
@@ -90,8 +92,9 @@ module read_path_tb;
     int  first_group;      // index of its first decoder group
     int  groups;           // decoder groups
     bit  stored;
-    bit  steady;           // sent with the NPU always ready
+    bit  from_idle;        // started with the read path empty and the NPU always ready
     bit  measure_rate;
+    int  run;              // back-to-back run it belongs to, or -1
     int  first_segment;    // id of its first segment, -1 before hand-over
     int  request_cycle;
     int  expand_cycle;
@@ -108,6 +111,7 @@ module read_path_tb;
   int             handed_ids [$];
   int             pool [$];
   int             total_groups = 0;
+  int             current_run = -1;
   int             segments_freed = 0;
   int             sums_checked = 0;
 
@@ -143,7 +147,7 @@ module read_path_tb;
   // Compress, pack and queue one tensor. A decoder count below the stored
   // count ends the tensor early, one above it adds zero groups.
   task automatic add_tensor(string name, int kind, int stored_groups, int decoder_groups,
-                            bit steady, bit measure_rate);
+                            bit from_idle, bit measure_rate);
     logic [7:0]   stream [$];
     logic [127:0] skip [$];
     logic [7:0]   scale;
@@ -216,8 +220,9 @@ module read_path_tb;
     tensor.first_group = total_groups;
     tensor.groups = decoder_groups;
     tensor.stored = stored_groups > 0;
-    tensor.steady = steady;
+    tensor.from_idle = from_idle;
     tensor.measure_rate = measure_rate;
+    tensor.run = current_run;
     tensor.first_segment = -1;
     tensor.request_cycle = -1;
     tensor.expand_cycle = -1;
@@ -294,7 +299,7 @@ module read_path_tb;
         handed_ids.push_back(id);
         rseg_valid <= 1'b1;
         rseg_id <= 6'(id);
-        rseg_lines <= 4'(record.lines);
+        rseg_last_line <= 3'(record.lines - 1);
         rseg_end <= record.last_segment;
       end
     end
@@ -415,12 +420,21 @@ module read_path_tb;
     int  worst_latency;
     int  worst_turnaround;
     real worst_rate;
+    int  run_first;
+    int  run_last;
+    int  run_groups;
+    real run_rate;
 
     worst_latency = 0;
     worst_turnaround = 0;
     worst_rate = 1.0;
+    run_first = -1;
+    run_last = -1;
+    run_groups = 0;
 
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("run_shortest=%d", run_shortest));
+    void'($value$plusargs("run_longest=%d", run_longest));
     for (int id = 0; id < 64; id++) pool.push_back(id);
 
     rst_n = 1'b0;
@@ -428,15 +442,43 @@ module read_path_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // sustained streams and tensor starts with the NPU always ready
+    // tensors started from idle, with the NPU always ready
     add_tensor("dense", 0, 240, 240, 1, 1);
+    run_until_drained(2000);
     add_tensor("zero", 1, 240, 240, 1, 1);
+    run_until_drained(2000);
     add_tensor("mixed", 4, 400, 400, 1, 1);
+    run_until_drained(2000);
     add_tensor("half", 2, 300, 300, 1, 1);
+    run_until_drained(2000);
     add_tensor("single", 0, 1, 1, 1, 0);
-    add_tensor("early_end", 4, 150, 7, 1, 0);
-    add_tensor("after_free_tag", 4, 0, 5, 1, 0);
+    run_until_drained(2000);
     add_tensor("sparse_start", 3, 20, 20, 1, 0);
+    run_until_drained(2000);
+
+    // short tensors back to back, with the NPU always ready
+    current_run = 0;
+    for (int index = 0; index < 40; index++) begin
+      int groups;
+
+      groups = $urandom_range(run_shortest, run_longest);
+      add_tensor($sformatf("run_%0d", index), index % 5, groups, groups, 0, 0);
+    end
+    current_run = -1;
+    run_until_drained(20000);
+
+    // early ends, free tags and extra beats back to back
+    add_tensor("early_end", 4, 150, 7, 0, 0);
+    add_tensor("after_early_end", 0, 12, 12, 0, 0);
+    add_tensor("free_tag", 4, 0, 5, 0, 0);
+    add_tensor("after_free_tag", 4, 30, 30, 0, 0);
+    add_tensor("extra_beats", 3, 20, 26, 0, 0);
+    add_tensor("early_end_fetched", 4, 30, 29, 0, 0);
+    add_tensor("early_end_first", 0, 40, 1, 0, 0);
+    add_tensor("free_tag_single", 0, 0, 1, 0, 0);
+    add_tensor("single_after", 2, 1, 1, 0, 0);
+    add_tensor("early_end_last", 1, 60, 59, 0, 0);
+    add_tensor("line_exact", 0, 16, 16, 0, 0);
     run_until_drained(20000);
 
     // ends, empty tags and back-pressure
@@ -453,12 +495,22 @@ module read_path_tb;
     add_tensor("early_end_fetched", 4, 30, 29, 0, 0);
     add_tensor("single_zero", 1, 1, 1, 0, 0);
     add_tensor("line_exact", 0, 16, 16, 0, 0);
+    for (int index = 0; index < 20; index++) begin
+      int groups;
+      int decoder_groups;
+
+      groups = $urandom_range(1, 30);
+      decoder_groups = groups + $urandom_range(0, 2) - 1;
+      if (decoder_groups < 1) decoder_groups = 1;
+      add_tensor($sformatf("short_%0d", index), index % 5, groups, decoder_groups, 0, 0);
+    end
     run_until_drained(40000);
 
     foreach (tensors[index]) begin
-      // Stalls from back-pressure lengthen the refetch, so it is measured
-      // on the tensors sent with the NPU always ready.
-      if (tensors[index].stored && tensors[index].steady) begin
+      // Stalls from back-pressure lengthen the refetch, and a tensor read
+      // ahead of its decoder groups waits for them, so the latency is
+      // measured on tensors started from idle.
+      if (tensors[index].stored && tensors[index].from_idle) begin
         int latency;
 
         latency = tensors[index].expand_cycle - tensors[index].request_cycle + 1;
@@ -481,19 +533,30 @@ module read_path_tb;
       end
     end
 
-    // From the last group of one stored tensor to the first of the next
-    for (int index = 1; index < tensors.size(); index++) begin
-      if (tensors[index].steady && tensors[index].stored && tensors[index - 1].stored) begin
-        int turnaround;
+    // Across the run, from the last group of its first tensor, which
+    // starts from idle, to the last group of its last
+    foreach (tensors[index]) begin
+      if (tensors[index].run == 0) begin
+        if (run_first < 0) begin
+          run_first = tensors[index].last_pop_cycle;
+        end else begin
+          run_groups += tensors[index].groups;
+        end
+        run_last = tensors[index].last_pop_cycle;
+        if (index > 0 && tensors[index - 1].run == 0) begin
+          int turnaround;
 
-        turnaround = tensors[index].first_pop_cycle - tensors[index - 1].last_pop_cycle;
-        if (turnaround > worst_turnaround) worst_turnaround = turnaround;
+          turnaround = tensors[index].first_pop_cycle - tensors[index - 1].last_pop_cycle;
+          if (turnaround > worst_turnaround) worst_turnaround = turnaround;
+        end
       end
     end
+    run_rate = real'(run_groups) / real'(run_last - run_first);
 
     $display("FIGURE refetch_cycles %0d", worst_latency);
     $display("FIGURE tensor_turnaround_cycles %0d", worst_turnaround);
     $display("FIGURE group_rate %0.3f", worst_rate);
+    $display("FIGURE group_rate_back_to_back %0.3f", run_rate);
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE sums_checked %0d", sums_checked);
     $display("FIGURE segments_freed %0d", segments_freed);
@@ -504,6 +567,10 @@ module read_path_tb;
     end
     if (worst_rate < real'(LANES) / 16.0) begin
       $error("sustained rate %0.3f groups a cycle is below %0.3f", worst_rate, real'(LANES) / 16.0);
+      errors++;
+    end
+    if (run_rate < real'(LANES) / 16.0) begin
+      $error("rate across tensor boundaries %0.3f groups a cycle is below %0.3f", run_rate, real'(LANES) / 16.0);
       errors++;
     end
     if (sums_checked != total_groups) begin
