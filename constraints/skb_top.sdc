@@ -6,8 +6,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macros have a typical view only
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_32x46 */fakeram7_256x32}]
+# The top's SRAM macros have a typical view only. The slices' own macros
+# are inside the slice views, which have a view for each corner.
+set sram_cells [get_lib_cells {*/fakeram_32x46 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
@@ -55,10 +56,10 @@ port_budget $register_side \
   2500
 
 # SCAN
-# The top's own chains come first, and the last of them (15, as the RTL's
-# package declares) belongs to reg_clk. The others, the slices' chains
-# included, belong to clk.
-set register_chain 15
+# The top's own chains come first and the 4 x 20 chains of the slices
+# follow. The last of the top's own belongs to reg_clk, and it is found
+# from the port count so that it follows the RTL's package.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 4 * 20 - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
@@ -77,11 +78,15 @@ port_budget $register_side [get_ports "scan_in\[$register_chain\]"] [get_ports "
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and enter only their own two-stage
-# synchronizers. The wire is bounded to one period of the domain so that a
-# release is seen within a cycle, and hold is dropped because the first stage
-# resolves whatever arrives.
+# synchronizers. Each gets an input delay of zero at its own clock, because
+# a bound from a port takes effect only where the port has one. The wire is
+# bounded to one period of the domain so that a release is seen within a
+# cycle, and hold is dropped because the first stage resolves whatever
+# arrives.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -95,12 +100,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_cells *u_request_sync.f
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_cells *u_ack_sync.first_stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells *u_ack_sync.first_stage*]
 
-# Address, direction and write data go from the ports straight into clk
-# registers that load only under the synchronized request, at least a reg_clk
-# edge and two core cycles after the host made them stable. They are bounded
-# to the port budget plus one core cycle, and hold is dropped as above.
-set_max_delay 3443 -ignore_clock_latency -from [get_ports {reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
-set_false_path -hold -from [get_ports {reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
+# Address, direction and write data are held in reg_clk registers from the
+# edge that raises the request, and the clk registers load them only under
+# the synchronized request, two core edges or more later. One core cycle
+# bounds them like the request, and hold does not apply.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells *u_register_port.command_*]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_cells *u_register_port.command_*]
 
 # The read data is loaded a core cycle before the acknowledge rises and is
 # taken into reg_clk only after the acknowledge has passed its synchronizer.

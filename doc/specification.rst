@@ -236,7 +236,8 @@ Every clock gate is a ``clock_gate`` wrapper around an ICG cell, with ``scan_en`
 
 The register port crosses by the four-phase handshake of ``interface.rst``.
 ``reg_req`` is synchronized into ``clk`` and the acknowledge back into ``reg_clk``.
-Address, write data and read data are held stable while the synchronized handshake qualifies them.
+Direction, address and write data are captured in ``reg_clk`` registers on the edge that raises the request, and the ``clk`` side loads them only under the synchronized request.
+The read data is loaded in the ``clk`` domain one cycle before the acknowledge and taken into ``reg_clk`` only under the synchronized acknowledge.
 
 Cell list
 ---------
@@ -305,6 +306,6 @@ Scan
 Every flop is a scan flop (``SDFH``), swapped in after the floorplan.
 Chains are stitched by location after a first global placement, hold at most 600 flops, stay in one clock domain, and never end on a synchronizer's first stage.
 The chain count at each level follows from its flop count.
-The RTL declares 20 chains a slice and 16 at the top, of which chain 15 is the ``reg_clk`` domain's (package ``skb_sizes``).
-The top's ``scan_in`` and ``scan_out`` also carry the slices' chains, slice k's chain i at index 16 + 20k + i, so each has 96 bits.
+The RTL declares 20 chains a slice and 20 at the top, of which chain 19 is the ``reg_clk`` domain's (package ``skb_sizes``).
+The top's ``scan_in`` and ``scan_out`` also carry the slices' chains, slice k's chain i at index 20 + 20k + i, so each has 100 bits.
 Every clock gate serves at least 8 flops.

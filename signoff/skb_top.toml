@@ -86,12 +86,6 @@ modes = ["func"]
 reason = "outside pins, each into the two-stage synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the scan enable holds every flop on its scan input, so a reset can only pass the first stage's scan multiplexer, which does not select it"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request*"]
 reason = "register request, a level held through the four-phase handshake, into clk"
@@ -103,13 +97,13 @@ reason = "register acknowledge, a level held until the request falls, back into 
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "held by the host while reg_req is high, and loaded only under the synchronized request"
+from = ["u_register_port.held_*"]
+reason = "register command, held in reg_clk registers from the edge that raises the request and loaded into clk only under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.core_read_data*"]
-reason = "loaded two core cycles before the acknowledge and taken into reg_clk only under the synchronized acknowledge"
+reason = "read data, loaded a core cycle before the acknowledge and taken into reg_clk only under the synchronized acknowledge"
 
 # SCAN
 [[inserted]]

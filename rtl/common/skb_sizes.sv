@@ -6,6 +6,6 @@ package skb_sizes;
 
   // Scan chains of at most 600 flops
   localparam int SLICE_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS = 16;   // the last is the reg_clk domain's
+  localparam int TOP_SCAN_CHAINS = 20;   // the last is the reg_clk domain's
 
 endpackage

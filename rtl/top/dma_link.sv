@@ -31,8 +31,8 @@ module dma_link (
   output logic          tx_req_ready,
 
   // SPILL LINES FROM THE SLICES
-  input  logic [3:0]    sp_rd_valid,
-  input  logic [1023:0] sp_rd_data,       // slice k in [256k+255:256k]
+  input  logic [3:0]    sp_rd_valid,      // registered at the top
+  input  logic [1023:0] sp_rd_data,       // slice pins, slice k in [256k+255:256k]
 
   // INBOUND FLITS
   output logic          rx_flit_valid,
@@ -195,6 +195,28 @@ module dma_link (
     end
   end
 
+  // SPILL LINE REGISTERS
+  // Each slice's line lands in a register of its own, with only buffers
+  // before it, in the cycle that its valid lands at the top. A slice's
+  // registers are clocked only while it has spill reads outstanding.
+  logic [1023:0] landed_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_landed
+    logic landed_clk;
+
+    clock_gate u_landed_gate (
+      .clk         (clk),
+      .enable      ((spill_count != 3'd0) && (spill_slice == 2'(k))),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gated_clk   (landed_clk)
+    );
+
+    always_ff @(posedge landed_clk) begin
+      landed_data[256*k +: 256] <= sp_rd_data[256*k +: 256];
+    end
+  end
+
   // OUTBOUND FLIT REGISTER
   logic         tx_load;
   logic         tx_data_clk;
@@ -202,13 +224,13 @@ module dma_link (
 
   assign tx_load = send_spill | send_command;
 
-  // The slice of the oldest request selects the data, so the late
-  // sp_rd_valid only enables the register.
+  // The slice of the oldest request selects the data, and the valids
+  // only enable the register.
   always_comb begin
     spill_data = '0;
     for (int k = 0; k < 4; k++) begin
       if (spill_slice == 2'(k)) begin
-        spill_data = sp_rd_data[256*k +: 256];
+        spill_data = landed_data[256*k +: 256];
       end
     end
   end

@@ -6,7 +6,6 @@ module lifetime_table (
 
   // STATE PORT
   input  logic [4:0]   port_tag,
-  output logic [2:0]   port_state,
   input  logic         port_write,
   input  logic [2:0]   port_next,
   input  logic         port_open,          // latch the consumer layer for this use
@@ -87,7 +86,6 @@ module lifetime_table (
 
   // READS
   assign states = state_bus;
-  assign port_state = state_bus[3*port_tag +: 3];
   assign read_config = config_bus[28*read_tag +: 28];
   assign read_state = state_bus[3*read_tag +: 3];
   assign decoder_config = config_bus[28*decoder_tag +: 28];

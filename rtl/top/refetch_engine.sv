@@ -48,7 +48,7 @@ module refetch_engine (
   // SEGMENTS FOR THE READER
   output logic [3:0]    stream_valid,
   output logic [23:0]   stream_id,
-  output logic [15:0]   stream_lines,
+  output logic [11:0]   stream_last_line,
   output logic [3:0]    stream_end,
   input  logic [3:0]    stream_take,
 
@@ -80,6 +80,7 @@ module refetch_engine (
   phase_t      phase;
   logic        demand;
   logic [13:0] beats;
+  logic [55:0] counts;
   logic        beats_waiting;
   logic [1:0]  issue_slice;
 
@@ -259,7 +260,7 @@ module refetch_engine (
       end
       if (pop[k] && demand) begin
         stream_id[6*k +: 6] <= first_id[k];
-        stream_lines[4*k +: 4] <= 4'(first_end[k] - first_line[k]);
+        stream_last_line[3*k +: 3] <= 3'(first_end[k] - first_line[k] - 14'd1);
         stream_end[k] <= first_last[k];
       end
     end
@@ -290,7 +291,6 @@ module refetch_engine (
     assign reserved[7*k +: 7] = reserve[k];
   end
 
-  logic [55:0] counts;
 
   // ENTRY WRITES OF A PREFETCH
   always_comb begin

@@ -62,17 +62,33 @@ module register_port #(
   // REQUEST TOWARDS CORE
   // A request is passed on only once the previous acknowledge has fallen,
   // so a stale acknowledge left over from a reg_clk reset is never taken.
-  logic request;
-  logic ack_synced;
-  logic ack_seen;
+  logic        request;
+  logic        new_request;
+  logic        ack_synced;
+  logic        ack_seen;
+  logic        held_write;
+  logic [9:0]  held_address;
+  logic [31:0] held_data;
+
+  assign new_request = ~request & reg_req & ~ack_synced;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request <= 1'b0;
     end else if (!request) begin
-      request <= reg_req & ~ack_synced;
+      request <= new_request;
     end else begin
       request <= reg_req;
+    end
+  end
+
+  // The command is held in reg_clk registers from the edge that raises the
+  // request, so the core side samples registers of this domain only.
+  always_ff @(posedge reg_clk) begin
+    if (new_request) begin
+      held_write <= reg_we;
+      held_address <= reg_addr[11:2];
+      held_data <= reg_wdata;
     end
   end
 
@@ -153,13 +169,13 @@ module register_port #(
   end
 
   // COMMAND CAPTURE
-  // Address, direction and write data are held by the host while reg_req
-  // is high, so they are sampled here only under the synchronized request.
+  // The held command has been stable since the request rose, two core
+  // edges or more before the synchronized request can start an access.
   always_ff @(posedge clk) begin
     if (start) begin
-      command_write <= reg_we;
-      command_address <= reg_addr[11:2];
-      command_data <= reg_wdata;
+      command_write <= held_write;
+      command_address <= held_address;
+      command_data <= held_data;
     end
   end
 

@@ -33,7 +33,7 @@ module residency_control (
   // SLICE READ SEGMENTS
   output logic [3:0]    rseg_valid,
   output logic [23:0]   rseg_id,
-  output logic [15:0]   rseg_lines,
+  output logic [11:0]   rseg_last_line,       // [3k+2:3k]
   output logic [3:0]    rseg_end,
   input  logic [3:0]    rfree_valid,
   input  logic [23:0]   rfree_id,
@@ -125,7 +125,6 @@ module residency_control (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .port_tag       (port_tag),
-    .port_state     (port_state),
     .port_write     (port_write),
     .port_next      (port_next),
     .port_open      (port_open),
@@ -141,8 +140,8 @@ module residency_control (
     .decoder_config (decoder_config)
   );
 
-  function automatic logic [2:0] state_of(input logic [4:0] t);
-    return states[3*t +: 3];
+  function automatic logic [2:0] state_of(input logic [95:0] all_states, input logic [4:0] t);
+    return all_states[3*t +: 3];
   endfunction
 
   // SEARCHES
@@ -326,7 +325,7 @@ module residency_control (
   logic [27:0] reserved;
   logic [3:0]  stream_valid;
   logic [23:0] stream_id;
-  logic [15:0] stream_lines;
+  logic [11:0] stream_last_line;
   logic [3:0]  stream_end;
   logic [3:0]  stream_take;
 
@@ -367,7 +366,7 @@ module residency_control (
     .reserved           (reserved),
     .stream_valid       (stream_valid),
     .stream_id          (stream_id),
-    .stream_lines       (stream_lines),
+    .stream_last_line   (stream_last_line),
     .stream_end         (stream_end),
     .stream_take        (stream_take),
     .entry_request      (entry_request[1]),
@@ -483,12 +482,12 @@ module residency_control (
     .entry_data         (entry_read),
     .stream_valid       (stream_valid),
     .stream_id          (stream_id),
-    .stream_lines       (stream_lines),
+    .stream_last_line   (stream_last_line),
     .stream_end         (stream_end),
     .stream_take        (stream_take),
     .rseg_valid         (rseg_valid),
     .rseg_id            (rseg_id),
-    .rseg_lines         (rseg_lines),
+    .rseg_last_line     (rseg_last_line),
     .rseg_end           (rseg_end),
     .rfree_valid        (rfree_valid)
   );
@@ -526,8 +525,8 @@ module residency_control (
   logic       claim_valid;
   logic       done_expected;
 
-  assign dec_state = state_of(dec_open_tag);
-  assign enc_state = state_of(enc_open_tag);
+  assign dec_state = state_of(states, dec_open_tag);
+  assign enc_state = state_of(states, enc_open_tag);
   assign dec_eligible = dec_state == FREE || dec_state == RESIDENT
                         || (dec_state == SPILLED && !refetch_busy);
   assign victim_needed = (|writer_short) || (|(refetch_wants & ~alloc_ready));
@@ -552,6 +551,21 @@ module residency_control (
     end else if (refetch_finish) begin
       port_user = PORT_REFETCH_END;
     end
+  end
+
+  // Each user's tag is a register, so its state is looked up in parallel
+  // with the priority and only the last step selects it.
+  always_comb begin
+    case (port_user)
+      PORT_DECODER_OPEN: port_state = dec_state;
+      PORT_DECODER_END: port_state = state_of(states, reader_tag);
+      PORT_WRITE_DONE: port_state = state_of(states, rx_flit_tag);
+      PORT_ENCODER_OPEN: port_state = enc_state;
+      PORT_ENCODER_END: port_state = state_of(states, writer_tag);
+      PORT_CLAIM: port_state = state_of(states, victim_tag);
+      PORT_PREFETCH: port_state = state_of(states, candidate_tag);
+      default: port_state = state_of(states, refetch_tag);
+    endcase
   end
 
   always_comb begin

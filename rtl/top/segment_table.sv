@@ -108,7 +108,8 @@ module segment_table #(
       end
     end
 
-    assign alloc_ready[k] = any;
+    // The count is the bitmap's population, and far quicker to test
+    assign alloc_ready[k] = count != 7'd0;
     assign alloc_id[6*k +: 6] = lowest;
     assign free_count[7*k +: 7] = count;
 
@@ -116,6 +117,7 @@ module segment_table #(
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert ((returned & free_map) == '0);
+        assert ((count != 7'd0) == any);
         assert (!(rfree_valid[k] && spill_free_valid && spill_free_slice == 2'(k)
                   && rfree_id[6*k +: 6] == spill_free_id));
       end

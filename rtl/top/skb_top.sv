@@ -95,64 +95,91 @@ module skb_top #(
   logic [3:0]    wclose_end;
   logic [3:0]    rseg_valid;
   logic [23:0]   rseg_id;
-  logic [15:0]   rseg_lines;
+  logic [11:0]   rseg_last_line;
   logic [3:0]    rseg_end;
   logic [3:0]    rfree_valid;
   logic [23:0]   rfree_id;
   logic [3:0]    sp_req_valid;
   logic [35:0]   sp_req_line;
   logic [3:0]    sp_rd_valid;
-  logic [1023:0] sp_rd_data;
   logic [3:0]    rx_valid;
   logic [8:0]    rx_line;
   logic [255:0]  rx_data;
   logic [3:0]    rx_done;
+  logic [3:0]    slice_wclose_valid;
+  logic [23:0]   slice_wclose_id;
+  logic [15:0]   slice_wclose_lines;
+  logic [23:0]   slice_wclose_bytes;
+  logic [3:0]    slice_wclose_end;
+  logic [3:0]    slice_rfree_valid;
+  logic [23:0]   slice_rfree_id;
+  logic [3:0]    slice_sp_rd_valid;
+  logic [1023:0] slice_sp_rd_data;
+  logic [3:0]    slice_rx_done;
 
   // SLICES
   for (genvar k = 0; k < 4; k++) begin : g_slice
     skb_slice u_slice (
-      .clk          (clk),
-      .rst_n        (slice_reset_n[k]),
-      .scan_en      (scan_en),
-      .scan_in      (scan_in[TOP_CHAINS + SLICE_CHAINS * k +: SLICE_CHAINS]),
-      .scan_out     (scan_out[TOP_CHAINS + SLICE_CHAINS * k +: SLICE_CHAINS]),
-      .enc_valid    (slice_enc_valid[k]),
-      .enc_data     (slice_enc_data[128*k +: 128]),
-      .enc_last     (slice_enc_last[k]),
-      .enc_space    (slice_enc_space[k]),
-      .dec_valid    (slice_dec_valid[k]),
-      .dec_data     (slice_dec_data[128*k +: 128]),
-      .dec_last     (slice_dec_last[k]),
-      .dec_scale    (slice_dec_scale[8*k +: 8]),
-      .dec_shift    (slice_dec_shift[4*k +: 4]),
-      .dec_zero     (slice_dec_zero[k]),
-      .dec_space    (slice_dec_space[k]),
-      .sum_valid    (slice_sum_valid[k]),
-      .sum_data     (slice_sum_data[128*k +: 128]),
-      .sum_last     (slice_sum_last[k]),
-      .sum_pop      (slice_sum_pop),
-      .wseg_valid   (wseg_valid[k]),
-      .wseg_id      (wseg_id[6*k +: 6]),
-      .wclose_valid (wclose_valid[k]),
-      .wclose_id    (wclose_id[6*k +: 6]),
-      .wclose_lines (wclose_lines[4*k +: 4]),
-      .wclose_bytes (wclose_bytes[6*k +: 6]),
-      .wclose_end   (wclose_end[k]),
-      .rseg_valid   (rseg_valid[k]),
-      .rseg_id      (rseg_id[6*k +: 6]),
-      .rseg_lines   (rseg_lines[4*k +: 4]),
-      .rseg_end     (rseg_end[k]),
-      .rfree_valid  (rfree_valid[k]),
-      .rfree_id     (rfree_id[6*k +: 6]),
-      .sp_req_valid (sp_req_valid[k]),
-      .sp_req_line  (sp_req_line[9*k +: 9]),
-      .sp_rd_valid  (sp_rd_valid[k]),
-      .sp_rd_data   (sp_rd_data[256*k +: 256]),
-      .rx_valid     (rx_valid[k]),
-      .rx_line      (rx_line),
-      .rx_data      (rx_data),
-      .rx_done      (rx_done[k])
+      .clk            (clk),
+      .rst_n          (slice_reset_n[k]),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in[TOP_CHAINS + SLICE_CHAINS * k +: SLICE_CHAINS]),
+      .scan_out       (scan_out[TOP_CHAINS + SLICE_CHAINS * k +: SLICE_CHAINS]),
+      .enc_valid      (slice_enc_valid[k]),
+      .enc_data       (slice_enc_data[128*k +: 128]),
+      .enc_last       (slice_enc_last[k]),
+      .enc_space      (slice_enc_space[k]),
+      .dec_valid      (slice_dec_valid[k]),
+      .dec_data       (slice_dec_data[128*k +: 128]),
+      .dec_last       (slice_dec_last[k]),
+      .dec_scale      (slice_dec_scale[8*k +: 8]),
+      .dec_shift      (slice_dec_shift[4*k +: 4]),
+      .dec_zero       (slice_dec_zero[k]),
+      .dec_space      (slice_dec_space[k]),
+      .sum_valid      (slice_sum_valid[k]),
+      .sum_data       (slice_sum_data[128*k +: 128]),
+      .sum_last       (slice_sum_last[k]),
+      .sum_pop        (slice_sum_pop),
+      .wseg_valid     (wseg_valid[k]),
+      .wseg_id        (wseg_id[6*k +: 6]),
+      .wclose_valid   (slice_wclose_valid[k]),
+      .wclose_id      (slice_wclose_id[6*k +: 6]),
+      .wclose_lines   (slice_wclose_lines[4*k +: 4]),
+      .wclose_bytes   (slice_wclose_bytes[6*k +: 6]),
+      .wclose_end     (slice_wclose_end[k]),
+      .rseg_valid     (rseg_valid[k]),
+      .rseg_id        (rseg_id[6*k +: 6]),
+      .rseg_last_line (rseg_last_line[3*k +: 3]),
+      .rseg_end       (rseg_end[k]),
+      .rfree_valid    (slice_rfree_valid[k]),
+      .rfree_id       (slice_rfree_id[6*k +: 6]),
+      .sp_req_valid   (sp_req_valid[k]),
+      .sp_req_line    (sp_req_line[9*k +: 9]),
+      .sp_rd_valid    (slice_sp_rd_valid[k]),
+      .sp_rd_data     (slice_sp_rd_data[256*k +: 256]),
+      .rx_valid       (rx_valid[k]),
+      .rx_line        (rx_line),
+      .rx_data        (rx_data),
+      .rx_done        (slice_rx_done[k])
     );
+  end
+
+  // SLICE OUTPUT REGISTERS
+  // Every slice output but the sum group lands in a flop here with only
+  // buffers before it, so these flops have no reset. A slice holds its
+  // valids low from three cycles after the top's reset until three cycles
+  // after its release, so they read low after any reset of four cycles.
+  // The spill lines land in the DMA link, behind clock gates.
+  always_ff @(posedge clk) begin
+    wclose_valid <= slice_wclose_valid;
+    wclose_id <= slice_wclose_id;
+    wclose_lines <= slice_wclose_lines;
+    wclose_bytes <= slice_wclose_bytes;
+    wclose_end <= slice_wclose_end;
+    rfree_valid <= slice_rfree_valid;
+    rfree_id <= slice_rfree_id;
+    sp_rd_valid <= slice_sp_rd_valid;
+    rx_done <= slice_rx_done;
   end
 
   // The top's own chains are stitched after placement. Slice k's chain i
@@ -279,7 +306,7 @@ module skb_top #(
     .tx_req_header (tx_req_header),
     .tx_req_ready  (tx_req_ready),
     .sp_rd_valid   (sp_rd_valid),
-    .sp_rd_data    (sp_rd_data),
+    .sp_rd_data    (slice_sp_rd_data),
     .rx_flit_valid (rx_flit_valid),
     .rx_flit_kind  (rx_flit_kind),
     .rx_flit_tag   (rx_flit_tag),
@@ -363,7 +390,7 @@ module skb_top #(
     .wclose_end      (wclose_end),
     .rseg_valid      (rseg_valid),
     .rseg_id         (rseg_id),
-    .rseg_lines      (rseg_lines),
+    .rseg_last_line  (rseg_last_line),
     .rseg_end        (rseg_end),
     .rfree_valid     (rfree_valid),
     .rfree_id        (rfree_id),

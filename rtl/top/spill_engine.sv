@@ -60,6 +60,7 @@ module spill_engine (
   phase_t      phase;
   logic [1:0]  mode;
   logic [1:0]  slice;
+  logic [1:0]  next_slice;
   logic [23:0] heads;
   logic [55:0] counts;
   logic [5:0]  segment;
@@ -74,7 +75,7 @@ module spill_engine (
   // Busy until the writer has taken a head spill's report, so that the
   // next head spill starts from the writer's new head.
   assign busy = phase != IDLE || head_done;
-  assign flit_valid = (phase == LINES && line != segment_lines && reads != 3'd4) || phase == HEADER;
+  assign flit_valid = (phase == LINES && line != segment_lines) || phase == HEADER;
   assign flit_end = phase == HEADER;
   assign flit_slice = slice;
   assign flit_line = counts[14*slice +: 14];
@@ -83,8 +84,11 @@ module spill_engine (
   assign descriptor_tag = tag;
   assign entry_address = {slice, segment};
   assign closed_here = writer_closed[7*slice +: 7];
+  assign next_slice = slice + 2'd1;
 
-  // Reads in flight, at most four, counted from the flit's hand-over
+  // Reads in flight, counted from the flit's hand-over. The DMA link
+  // admits four, and a fifth waits in its request register, so that it
+  // is admitted in the cycle that an answer lands.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads <= '0;
@@ -186,8 +190,8 @@ module spill_engine (
               entry_request <= 1'b1;
               phase <= ENTRY;
             end else if (slice != 2'd3) begin
-              slice <= slice + 2'd1;
-              segment <= heads[6*(slice + 2'd1) +: 6];
+              slice <= next_slice;
+              segment <= heads[6*next_slice +: 6];
               entry_request <= 1'b1;
               phase <= ENTRY;
             end else begin

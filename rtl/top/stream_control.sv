@@ -62,17 +62,15 @@ module stream_control (
 );
 
   // SLICE SPACE
+  // No reset, so that only buffers lie between the slice pins and these
+  // flops. The ready registers are low until a tensor opens, by which time
+  // the slices have left their own reset.
   logic [3:0] enc_space;
   logic [3:0] dec_space;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enc_space <= '0;
-      dec_space <= '0;
-    end else begin
-      enc_space <= slice_enc_space;
-      dec_space <= slice_dec_space;
-    end
+    enc_space <= slice_enc_space;
+    dec_space <= slice_dec_space;
   end
 
   // ENCODER INPUT REGISTER
