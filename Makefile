@@ -148,3 +148,34 @@ endif
 # LAYOUT
 include flow/layout.mk
 include tests/tests.mk
+
+# CONTINUOUS INTEGRATION
+# Each step is a target of its own, so that .ci/run counts passes and fails.
+SLICE_PLACED := $(SLICE)/layout/6_place
+SCAN_SLICE_PLACED_NETLIST := $(BUILD)/scan/skb_slice/netlist.v
+
+.PHONY: ci-model ci-unit ci-bench ci-slice-place ci-slice-cells ci-slice-equiv ci-early-slice ci-early-top
+ci-model:
+	python3 -m pytest tests/model -q
+
+ci-unit:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_arithmetic.sh
+
+ci-bench:
+	signoff run signoff/skb_top.toml --only lock,design,bench$(CI_MUTANTS) -j 4 --out $(BUILD)/signoff/skb_top.ci
+	signoff run signoff/skb_slice.toml --only lock,design -j 4 --out $(BUILD)/signoff/skb_slice.ci
+
+ci-slice-place: check-floorplan-slice
+
+ci-slice-cells: $(SCAN_SLICE_PLACED_NETLIST)
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE)/synth.v $(SCAN_SLICE_PLACED_NETLIST)
+
+ci-slice-equiv: $(SCAN_SLICE_PLACED_NETLIST)
+	$(MAKE) equiv-slice SCAN=1 NETLIST=$(abspath $(SCAN_SLICE_PLACED_NETLIST))
+
+ci-early-slice: $(SLICE_PLACED).odb
+	signoff run signoff/skb_slice.toml -D build=$(BUILD) --early $(SLICE_PLACED).def --out $(BUILD)/signoff/skb_slice.early
+
+ci-early-top: $(TOP)/synth.v
+	signoff run signoff/skb_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early

@@ -8,71 +8,75 @@ TOP_SDC ?= constraints/skb_top_func.sdc
 
 SLICE_LAYOUT ?= $(BUILD)/skb_slice/layout
 TOP_LAYOUT := $(BUILD)/skb_top/layout
-SLICE_VIEWS := $(SLICE_LAYOUT)/skb_slice.lef $(SLICE_LAYOUT)/skb_slice.lib
-LAYOUT_LIBRARY := $(wildcard flow/common/*.tcl)
+SLICE_VIEWS := $(SLICE_LAYOUT)/skb_slice.lef $(foreach corner,slow typical fast,$(SLICE_LAYOUT)/skb_slice_$(corner).lib)
+LAYOUT_LIBRARY := $(foreach file,setup checks pins scan_stitch clock reports,flow/common/$(file).tcl)
 TOP_LEFS := $(SLICE_LAYOUT)/skb_slice.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Every layout stage reads the constraints, the don't-use list, the
+# settings of its level and the layout library, and the top's the slice's
+# views
+SLICE_INPUTS := $(SLICE_SDC) constraints/skb_slice.sdc $(DONT_USE) flow/skb_slice/settings.tcl $(LAYOUT_LIBRARY)
+TOP_INPUTS := $(TOP_SDC) constraints/skb_top.sdc $(DONT_USE) flow/skb_top/settings.tcl $(LAYOUT_LIBRARY) $(SLICE_VIEWS)
 
 layout_environment = env FLOW_DIR=flow DESIGN=$(1) RESULTS=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) DONT_USE=$(DONT_USE) SLICE_LAYOUT=$(SLICE_LAYOUT)
 
-# run_layout design,sdc,script,log
+# run_layout design,sdc,script,log[,more environment]
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/layout/logs
-	$(call layout_environment,$(1),$(2)) $(PNR) $(3) > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
+	$(call layout_environment,$(1),$(2)) $(5) $(PNR) $(3) > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/layout/logs/$(4).log; exit 1; }
 endef
 
+# STAGES
+# A stage runs again only when the content of its inputs changes: the
+# database before it, its script, the constraints and the settings. A stage
+# that writes the same database as before stops the run there.
+# $(call stage,layout folder,design,sdc,inputs,stage,script,other inputs)
+define stage
+$(1)/$(5).sha: $(6) $(7) $(4) FORCE
+	$$(call stamp,)
+
+$(1)/$(5).odb: $(1)/$(5).sha
+	$$(call run_layout,$(2),$(3),$(6),$(5))
+endef
+
 # SLICE
-$(SLICE_LAYOUT)/1_floorplan.odb: flow/skb_slice/floorplan.tcl $(BUILD)/skb_slice/synth.v $(SLICE_SDC) $(DONT_USE) \
-  flow/skb_slice/settings.tcl $(LAYOUT_LIBRARY)
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,1_floorplan)
-
-$(SLICE_LAYOUT)/2_macros.odb: flow/skb_slice/macros.tcl $(SLICE_LAYOUT)/1_floorplan.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,2_macros)
-
-$(SLICE_LAYOUT)/3_pins.odb: flow/skb_slice/pins.tcl $(SLICE_LAYOUT)/2_macros.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,3_pins)
-
-$(SLICE_LAYOUT)/4_grid.odb: flow/skb_slice/grid.tcl $(SLICE_LAYOUT)/3_pins.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,4_grid)
-
-$(SLICE_LAYOUT)/5_scan.odb: flow/common/scan_swap.tcl $(SLICE_LAYOUT)/4_grid.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,5_scan)
-
-$(SLICE_LAYOUT)/6_place.odb: flow/skb_slice/place.tcl $(SLICE_LAYOUT)/5_scan.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,6_place)
-
-$(SLICE_VIEWS) &: flow/skb_slice/abstract.tcl $(SLICE_LAYOUT)/6_place.odb
-	$(call run_layout,skb_slice,$(SLICE_SDC),$<,abstract)
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),1_floorplan,flow/skb_slice/floorplan.tcl,\
+  $(BUILD)/skb_slice/synth.v))
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),2_macros,flow/skb_slice/macros.tcl,\
+  $(SLICE_LAYOUT)/1_floorplan.odb))
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),3_pins,flow/skb_slice/pins.tcl,\
+  $(SLICE_LAYOUT)/2_macros.odb))
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),4_grid,flow/skb_slice/grid.tcl,\
+  $(SLICE_LAYOUT)/3_pins.odb))
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),5_scan,flow/common/scan_swap.tcl,\
+  $(SLICE_LAYOUT)/4_grid.odb))
+$(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_INPUTS),6_place,flow/skb_slice/place.tcl,\
+  $(SLICE_LAYOUT)/5_scan.odb))
 
 # TOP
-$(TOP_LAYOUT)/1_floorplan.odb: flow/skb_top/floorplan.tcl $(BUILD)/skb_top/synth.v $(TOP_SDC) $(DONT_USE) \
-  $(SLICE_VIEWS) flow/skb_top/settings.tcl $(LAYOUT_LIBRARY)
-	$(call run_layout,skb_top,$(TOP_SDC),$<,1_floorplan)
-
-$(TOP_LAYOUT)/2_macros.odb: flow/skb_top/macros.tcl $(TOP_LAYOUT)/1_floorplan.odb
-	$(call run_layout,skb_top,$(TOP_SDC),$<,2_macros)
-
-$(TOP_LAYOUT)/3_pins.odb: flow/skb_top/pins.tcl $(TOP_LAYOUT)/2_macros.odb
-	$(call run_layout,skb_top,$(TOP_SDC),$<,3_pins)
-
-$(TOP_LAYOUT)/4_grid.odb: flow/skb_top/grid.tcl $(TOP_LAYOUT)/3_pins.odb
-	$(call run_layout,skb_top,$(TOP_SDC),$<,4_grid)
-
-$(TOP_LAYOUT)/5_scan.odb: flow/common/scan_swap.tcl $(TOP_LAYOUT)/4_grid.odb
-	$(call run_layout,skb_top,$(TOP_SDC),$<,5_scan)
-
-$(TOP_LAYOUT)/6_place.odb: flow/skb_top/place.tcl $(TOP_LAYOUT)/5_scan.odb
-	$(call run_layout,skb_top,$(TOP_SDC),$<,6_place)
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),1_floorplan,flow/skb_top/floorplan.tcl,\
+  $(BUILD)/skb_top/synth.v))
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),2_macros,flow/skb_top/macros.tcl,\
+  $(TOP_LAYOUT)/1_floorplan.odb))
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),3_pins,flow/skb_top/pins.tcl,\
+  $(TOP_LAYOUT)/2_macros.odb))
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),4_grid,flow/skb_top/grid.tcl,\
+  $(TOP_LAYOUT)/3_pins.odb))
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),5_scan,flow/common/scan_swap.tcl,\
+  $(TOP_LAYOUT)/4_grid.odb))
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),6_place,flow/skb_top/place.tcl,\
+  $(TOP_LAYOUT)/5_scan.odb flow/skb_top/crossing.tcl))
 
 # PICTURES
 # OpenROAD cannot read the layout tool's database, so pictures are drawn
-# from the placed DEF.
+# from the DEF.
 define picture
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(2) BLOCK_LEFS="$(3)" IMAGE_LAYERS="$(4)" IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(1)/logs/picture.log 2>&1 \
-	  || { tail -n 30 $(1)/logs/picture.log; exit 1; }
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(1)/logs/picture_$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -n 30 $(1)/logs/picture_$(notdir $(basename $@)).log; exit 1; }
 endef
 
 $(SLICE_LAYOUT)/skb_slice.png: flow/common/image.tcl $(SLICE_LAYOUT)/6_place.odb
@@ -82,7 +86,7 @@ $(TOP_LAYOUT)/skb_top.png: flow/common/image.tcl $(TOP_LAYOUT)/6_place.odb
 	$(call picture,$(TOP_LAYOUT),$(TOP_LAYOUT)/6_place.def,$(TOP_LEFS),M4 M9)
 
 # TARGETS
-.PHONY: slice-floorplan slice-macros slice-pins slice-grid slice-scan slice-place slice-abstract slice-picture \
+.PHONY: slice-floorplan slice-macros slice-pins slice-grid slice-scan slice-place slice-picture \
   top-floorplan top-macros top-pins top-grid top-scan top-place top-picture layout \
   check-floorplan check-floorplan-slice check-floorplan-fails
 
@@ -92,7 +96,6 @@ slice-pins: $(SLICE_LAYOUT)/3_pins.odb
 slice-grid: $(SLICE_LAYOUT)/4_grid.odb
 slice-scan: $(SLICE_LAYOUT)/5_scan.odb
 slice-place: $(SLICE_LAYOUT)/6_place.odb
-slice-abstract: $(SLICE_VIEWS)
 slice-picture: $(SLICE_LAYOUT)/skb_slice.png
 top-floorplan: $(TOP_LAYOUT)/1_floorplan.odb
 top-macros: $(TOP_LAYOUT)/2_macros.odb
@@ -121,3 +124,5 @@ check-floorplan-fails:
 	grep -q '^FAIL  pin sides.*enc_data\[0\] on top' $(BUILD)/checks/floorplan_bad.log
 	grep -q '^FAIL  chain 0: ends on the synchronizer stage' $(BUILD)/checks/floorplan_bad.log
 	@echo "check_floorplan fails on the bad case as expected"
+
+include flow/finish.mk

@@ -56,7 +56,7 @@ xcheck-fails: $(XCHECK)/files.f
 
 # SCAN SHIFT
 # Netlists are written from the placed databases, where the chains are
-# stitched. Slice k's chain i is the top's chain 16 + 20k + i.
+# stitched. Slice k's chain i is the top's chain 20 + 20k + i.
 SCAN_DIR := $(BUILD)/scan
 SCAN_MARGIN ?= 64
 SCAN_SLICE_LAYOUT ?= $(BUILD)/skb_slice/layout
@@ -65,7 +65,7 @@ SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/skb_slice/netlist.v
 SCAN_TOP_NETLIST ?= $(SCAN_DIR)/skb_top/netlist.v
 SCAN_SLICE_CHAINS ?= $(SCAN_SLICE_LAYOUT)/chains.tsv
 SCAN_TOP_CHAINS ?= $(SCAN_TOP_LAYOUT)/chains.tsv
-SCAN_SLICE_OFFSETS ?= 16 36 56 76
+SCAN_SLICE_OFFSETS ?= 20 40 60 80
 SCAN_BENCH := python3 tests/scan/scan_bench.py --margin $(SCAN_MARGIN)
 
 $(SCAN_DIR)/skb_slice/netlist.v: $(SCAN_SLICE_LAYOUT)/6_place.odb tests/scan/write_netlist.tcl

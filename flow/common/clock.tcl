@@ -94,10 +94,11 @@ proc layout::repeater_input {inst} {
 }
 
 # Each macro gets a buffer of its own beside the leaf driver nearest to its
-# clock pin, fed from that driver's input. The macro then sees about the
-# registers' arrival, and its 25 fF and the wire to it stay off the
-# registers' leaf.
-proc layout::attach_macro_clocks {detached buffer_master} {
+# clock pin, fed from that driver's input or from a net the given number of
+# levels above it. Its 25 fF and the wire to it stay off the registers'
+# leaf, and a higher tap clocks the macro earlier, which eases hold at its
+# inputs.
+proc layout::attach_macro_clocks {detached buffer_master levels} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -141,11 +142,20 @@ proc layout::attach_macro_clocks {detached buffer_master} {
       }
     }
 
+    set tap [[repeater_input $best] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [net_driver $tap]
+      if {![is_repeater $driver]} {
+        break
+      }
+      set tap [[repeater_input $driver] getNet]
+    }
+
     set name "macro_clock_$index"
     set buffer [odb::dbInst_create $block $master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[repeater_input $best] getNet]
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set location [$best getLocation]

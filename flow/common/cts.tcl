@@ -3,13 +3,13 @@ source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 layout::open_stage 6_place 1 $repair_corners
 
-# Delay cells stay kept for hold repair, as in placement
+# Delay cells are kept for hold repair, as in placement
 set_dont_use [get_lib_cells */HB*]
 
 # CLOCK TREE
 set detached [layout::detach_macro_clocks $clock_macro_masters $clock_macro_pin]
 clock_tree_synthesis -max_skew $clock_max_skew
-layout::attach_macro_clocks $detached $clock_macro_buffer
+layout::attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
 report_cts -out_file $layout::reports/cts.rpt
 
 # PORT BUDGETS
@@ -21,8 +21,10 @@ estimate_parasitics -placement
 layout::report_stage 7_tree $repair_corners
 
 # SETUP REPAIR
-repair_design
+# Limits are repaired after setup. Repaired first, they left the setup
+# repair to be taken back as a whole at the global routes.
 repair_timing -setup -setup_margin $setup_margin
+layout::repair_limits
 
 # HOLD REPAIR
 unset_dont_use [get_lib_cells */HB*]

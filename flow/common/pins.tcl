@@ -36,8 +36,31 @@ proc layout::tracks {layer} {
   return [$grid getGridY]
 }
 
+# Pins stay off the tracks of a vertical layer that its supply straps cover.
+# The grid cuts a strap short below such a pin, and the pin can then be
+# reached only by jogs on the layer below, which crowd the die edge.
+proc layout::keep_pins_off_straps {layer offset pitch width clearance} {
+  variable used_tracks
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left [[$block getCoreArea] xMin]
+  set step [expr {$pitch / 2.0}]
+  set kept 0
+  foreach track [tracks $layer] {
+    set position [expr {($track - $left) / double($dbu) - $offset}]
+    set nearest [expr {round($position / $step) * $step}]
+    if {abs($position - $nearest) < $width / 2 + $clearance} {
+      set used_tracks($layer,top,$track) 1
+      set used_tracks($layer,bottom,$track) 1
+      incr kept
+    }
+  }
+  puts "pins: $kept tracks of $layer kept free over the supply straps"
+}
+
 # Spreads the ports evenly over a stretch of one edge, in the order given,
-# taking the layers in turn and the nearest free track of each.
+# taking the layers in turn and the nearest free track of each that keeps
+# the order.
 proc layout::place_pin_row {ports edge from to layers} {
   variable used_tracks
   set block [ord::get_db_block]
@@ -46,19 +69,24 @@ proc layout::place_pin_row {ports edge from to layers} {
   set count [llength $ports]
   suppress_message PPL 70
   set step [expr {($to - $from) / double($count)}]
+  set last -1
   for {set i 0} {$i < $count} {incr i} {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
     set want [expr {round(($from + ($i + 0.5) * $step) * $dbu)}]
     set best {}
     foreach track [tracks $layer] {
-      if {[info exists used_tracks($layer,$edge,$track)]} {
+      if {[info exists used_tracks($layer,$edge,$track)] || $track <= $last} {
         continue
       }
       if {$best eq "" || abs($track - $want) < abs($best - $want)} {
         set best $track
       }
     }
+    if {$best eq ""} {
+      error "no free track of $layer left for [lindex $ports $i] on the $edge edge"
+    }
     set used_tracks($layer,$edge,$best) 1
+    set last $best
     set along [expr {$best / double($dbu)}]
     switch $edge {
       bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }

@@ -142,6 +142,29 @@ proc layout::check_endpoints {} {
   }
 }
 
+# REPAIR
+
+# The scan enable is held constant in both modes, so repair would leave the
+# nets behind it alone, while sign-off holds them to the slew limit like any
+# other net. Its case analysis and the lock on its buffer tree are lifted
+# while the limits are repaired.
+proc layout::repair_limits {} {
+  set tree [get_nets -quiet scan_enable_*]
+  unset_case_analysis [get_ports scan_en]
+  if {[llength $tree] > 0} {
+    unset_dont_touch $tree
+  }
+  repair_design
+  set tree [get_nets -quiet scan_enable_*]
+  if {[llength $tree] > 0} {
+    set_dont_touch $tree
+  }
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # STAGES
 
 proc layout::open_netlist {} {

@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-layout::open_stage 6_place
+layout::open_stage final 0
 
-# The view is an estimate from ideal clocks and placement wires, good enough
-# to place and time the top until the slice is routed.
-estimate_parasitics -placement
+# Every layer that the slice uses is closed over its whole outline, so the
+# top can route over it on M6 and M7 only
 write_abstract_lef -bloat_occupied_layers $layout::results/skb_slice.lef
-write_timing_model -library_name skb_slice $layout::results/skb_slice.lib

@@ -23,6 +23,9 @@ if {[llength $srams] != 8} {
 # Bank 0 is mirrored on the west edge and bank 1 stands on the east edge, so
 # that both columns turn their pins towards the datapath between them. The
 # stacks sit flush with the core top, since rows under 14 um get no taps.
+# Stacked macros stand six M4 tracks apart, because their supply pins on M4
+# run along their top and bottom edges and would break the spacing rule, and
+# a gap off the track pitch leaves their signal pins between tracks.
 set master [[lindex $srams 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
@@ -31,7 +34,7 @@ foreach inst $srams {
   if {![regexp $sram_index_pattern $name -> bank index]} {
     error "cannot tell the bank and word of $name"
   }
-  set y [expr {$core_top - ($index + 1) * $height}]
+  set y [expr {$core_top - ($index + 1) * $height - $index * $sram_stack_gap}]
   if {$bank == 0} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY -exact
   } else {
@@ -45,7 +48,7 @@ foreach inst $srams {
 # hold buffers that repair puts on the 592 macro inputs are legalized into it
 # later. A partial blockage would cover the fixed end caps there, which
 # check_placement refuses.
-set stack_bottom [expr {$core_top - 4 * $height}]
+set stack_bottom [expr {$core_top - 4 * $height - 3 * $sram_stack_gap}]
 set west_edge [expr {$core_left + $width}]
 set east_edge [expr {$core_right - $width}]
 create_blockage -region [list $west_edge $stack_bottom [expr {$west_edge + $hold_reserve_width}] $core_top] -soft

@@ -9,6 +9,8 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set middle [expr {($core_left + $core_right) / 2}]
 
+layout::keep_pins_off_straps $top_supply_layer $strap_offset $strap_pitch $strap_width $pin_strap_clearance
+
 # SOUTH EDGE
 # Decoder and sum bytes alternate, so that each lane's input and output pins
 # lie together above its place in the NPU's bit order.
@@ -27,7 +29,7 @@ layout::place_pin_row [concat $encoder $handshake $lanes] bottom $core_left $cor
 set spill [layout::ports sp_req_valid sp_req_line sp_rd_valid sp_rd_data]
 set control [layout::ports clk rst_n scan_en scan_in scan_out \
                wseg_valid wseg_id wclose_valid wclose_id wclose_lines wclose_bytes wclose_end \
-               rseg_valid rseg_id rseg_lines rseg_end rfree_valid rfree_id]
+               rseg_valid rseg_id rseg_last_line rseg_end rfree_valid rfree_id]
 set refetch [layout::ports rx_valid rx_line rx_done rx_data]
 layout::place_pin_row [concat $spill $control $refetch] top \
   [expr {$middle - $north_pin_span / 2}] [expr {$middle + $north_pin_span / 2}] $north_pin_layers

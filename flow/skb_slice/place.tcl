@@ -14,10 +14,14 @@ global_placement -density $place_density
 set enable_pins [layout::stitch_chains $layout::results/chains.tsv]
 layout::buffer_scan_enable $enable_pins
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so no port meets logic
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+layout::repair_limits
 repair_timing -setup
 detailed_placement
 check_placement

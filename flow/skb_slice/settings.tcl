@@ -15,12 +15,14 @@ set top_supply_layer M5
 set sram_master fakeram_256x64
 set sram_index_pattern {g_bank[^0-9]*([0-9]+).*g_macro[^0-9]*([0-9]+)}
 set sram_halo 1.08
+set sram_stack_gap 0.288
 set hold_reserve_width 2.16
 
 # PINS
 set south_pin_layers {M5}
 set north_pin_layers {M5}
 set north_pin_span 60.0
+set pin_strap_clearance 0.1
 
 # GRID
 set rail_width 0.018
@@ -44,10 +46,11 @@ set repair_corners {slow fast}
 set clock_macro_masters [list $sram_master]
 set clock_macro_pin clk
 set clock_macro_buffer BUFx6f_ASAP7_75t_R
+set clock_macro_levels 2
 set clock_max_skew 30
 set setup_margin 0
 set hold_margin 5
 
 # ROUTING AND FILL
 set routing_adjustment 0.25
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

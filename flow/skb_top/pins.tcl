@@ -27,6 +27,8 @@ proc place_over {port iterm y} {
   place_pin -pin_name $port -layer [[$layer getTechLayer] getName] -location [list $x $y] -force_to_die_boundary
 }
 
+layout::keep_pins_off_straps M5 $strap_offset $strap_pitch $strap_width $pin_strap_clearance
+
 # SOUTH EDGE
 # Group k of each data bus lies below slice k, each bit straight below the
 # slice pin that it feeds or is fed from, so the spine carries no bus sideways.

@@ -32,10 +32,14 @@ foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
 }
 close $file
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so no port meets logic
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+layout::repair_limits
 repair_timing -setup
 detailed_placement
 check_placement

@@ -1,7 +1,7 @@
 # VIEWS
 set block_lefs [list $::env(SLICE_LAYOUT)/skb_slice.lef \
                   $::env(PLATFORM_DIR)/lef/fakeram_32x46.lef $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef]
-set block_libs [list $::env(SLICE_LAYOUT)/skb_slice.lib \
+set block_libs [list $::env(SLICE_LAYOUT)/skb_slice_%.lib \
                   $::env(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
 
 # FLOORPLAN
@@ -33,6 +33,7 @@ set north_pin_layers {M5 M7}
 set side_pin_layers {M4 M6}
 set dma_pin_span 120.0
 set control_pin_span 34.0
+set pin_strap_clearance 0.1
 
 # GRID
 set rail_width 0.018
@@ -46,7 +47,7 @@ set bump_strap_pitch 25.0
 
 # SCAN
 set scan_flop_pattern SDFH*
-set scan_domains {clk {0 14} reg_clk {15 15}}
+set scan_domains {clk {0 18} reg_clk {19 19}}
 set scan_max_chain 600
 set sync_first_stage_pattern *first_stage*
 set scan_enable_buffer BUFx4_ASAP7_75t_R
@@ -56,3 +57,17 @@ set scan_enable_fanout 24
 set place_density 0.55
 set crossing_stages 6
 set crossing_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE AND REPAIR
+set repair_corners {slow fast}
+set clock_macro_masters [list $descriptor_master $segment_master]
+set clock_macro_pin clk
+set clock_macro_buffer BUFx6f_ASAP7_75t_R
+set clock_macro_levels 2
+set clock_max_skew 30
+set setup_margin 0
+set hold_margin 5
+
+# ROUTING AND FILL
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
