@@ -87,6 +87,7 @@ Reading.
 The first decoder beat of a ``RESIDENT`` tag makes it ``READING``.
 A first beat for a tag that is being prefetched waits until the prefetch has ended.
 The top walks each slice's chain and hands the segments to the slice in order.
+It reads one segment table entry a cycle, each for a slice with no read in flight, and a slice that holds no segment goes before one that holds one.
 A slice frees each segment once it has read it.
 The tag becomes ``FREE`` once its last segment has been handed to every slice, its refetch has ended and the decoder's last beat has been taken.
 A decoder that ends early still gets every segment handed, and the slices drop them.
@@ -209,6 +210,10 @@ After 30 ps of setup uncertainty, 5% OCV, the flop's clock-to-output and setup, 
 - The unpacker's byte offset is a one-cycle recurrence.
   It holds three window lines and, one stage ahead, computes the next offset for every possible current offset of the current and of the next two-line window, so a line advance costs no cycle.
   A further buffer of three lines covers the two-cycle read and the request register, because with two the rate fell to 0.89 of a group a cycle.
+- A tensor change costs about four cycles of sums when tensors are read back to back.
+  The next tag is looked up in the cycle after the last one is released, which follows the decoder's last beat, and its four head segments then reach the slices one cycle apart.
+  The slowest slice sets the pace, because the four slices give their sums together.
+  The workload run of the testbench (``test=workload``) gives 1,024 sums in 2,059 cycles with 8 lanes, against 2,048 at the full rate.
 - Unpacker reads always win the bank, so read data returns exactly two cycles after the request register.
   Packer writes come next, then refetch writes, then spill reads, which wait for a cycle with no unpacker read.
 - The compressor's offset is a 6-bit add of a length counted one stage earlier.

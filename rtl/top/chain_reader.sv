@@ -44,9 +44,11 @@ module chain_reader (
   logic [23:0] current;
   logic [3:0]  slice_done;
   logic [3:0]  room;
+  logic [3:0]  empty;
   logic [1:0]  reading_slice;
-  logic        reading;
   logic        entry_waiting;
+  logic [1:0]  waiting_slice;
+  logic [3:0]  in_flight;
   logic [3:0]  hand_chain;
 
   assign done = busy && heads_known && (&slice_done);
@@ -65,6 +67,7 @@ module chain_reader (
 
     // A grant in this cycle or the last is not counted yet
     assign room[k] = held == 2'd0 || (held == 2'd1 && !rseg_valid[k]);
+    assign empty[k] = held == 2'd0 && !rseg_valid[k];
   end
 
   // DESCRIPTOR
@@ -108,47 +111,65 @@ module chain_reader (
   end
 
   // CHAIN WALK
-  // One entry read at a time, for the lowest slice with room.
+  // Entry reads are pipelined, one a cycle, each for a slice with no read
+  // in flight. A slice that holds no segment goes before one that holds
+  // one, so that at a tensor start all four head segments are handed
+  // before any second one.
   logic [1:0] pick;
   logic       pick_valid;
+  logic [3:0] eligible;
+  logic [3:0] preferred;
+  logic       walking;
+
+  for (genvar k = 0; k < 4; k++) begin : g_flight
+    assign in_flight[k] = (entry_request && reading_slice == 2'(k))
+                          || (entry_waiting && waiting_slice == 2'(k));
+  end
+
+  assign eligible = room & ~slice_done & ~in_flight;
+  assign preferred = (|(eligible & empty)) ? (eligible & empty) : eligible;
+  assign pick_valid = |eligible;
 
   always_comb begin
-    pick_valid = 1'b0;
     pick = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (room[k] && !slice_done[k]) begin
-        pick_valid = 1'b1;
+      if (preferred[k]) begin
         pick = 2'(k);
       end
     end
   end
+
+  // The first read is requested with the descriptor data, whose heads
+  // reach current at the same edge.
+  assign walking = busy && !stream && (heads_known || waiting);
 
   assign entry_address = {reading_slice, current[6*reading_slice +: 6]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_request <= 1'b0;
-      reading <= 1'b0;
       entry_waiting <= 1'b0;
     end else begin
-      if (busy && heads_known && !stream && !reading && pick_valid) begin
+      entry_waiting <= entry_grant;
+      if (walking && pick_valid && (!entry_request || entry_grant)) begin
         entry_request <= 1'b1;
-        reading <= 1'b1;
-        reading_slice <= pick;
-      end
-      if (entry_grant) begin
+      end else if (entry_grant) begin
         entry_request <= 1'b0;
-        entry_waiting <= 1'b1;
-      end
-      if (entry_waiting) begin
-        entry_waiting <= 1'b0;
-        reading <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!entry_request || entry_grant) begin
+      reading_slice <= pick;
+    end
+    if (entry_grant) begin
+      waiting_slice <= reading_slice;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_hand
-    assign hand_chain[k] = entry_waiting && reading_slice == 2'(k);
+    assign hand_chain[k] = entry_waiting && waiting_slice == 2'(k);
     assign stream_take[k] = busy && heads_known && stream && stream_valid[k] && room[k] && !slice_done[k];
   end
 

@@ -535,7 +535,8 @@ module residency_control (
     port_user = PORT_NONE;
     if (dec_open_valid && !dec_open_ack && !reader_busy && dec_eligible) begin
       port_user = PORT_DECODER_OPEN;
-    end else if (reader_done && close_seen && !(refetch_busy && refetch_tag == reader_tag)) begin
+    end else if (reader_done && (close_seen || dec_close_valid)
+                 && !(refetch_busy && refetch_tag == reader_tag)) begin
       port_user = PORT_DECODER_END;
     end else if (rx_flit_valid && rx_flit_kind == KIND_WRITE_DONE) begin
       port_user = PORT_WRITE_DONE;

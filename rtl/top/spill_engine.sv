@@ -170,7 +170,14 @@ module spill_engine (
         LINES: begin
           if (flit_taken) begin
             line <= line + 4'd1;
-            counts[14*slice +: 14] <= counts[14*slice +: 14] + 14'd1;
+            // One compare a slice, because Yosys's SystemVerilog front end,
+            // with which the mutation check reads the RTL, lost the update
+            // of slice 1 in the form counts[14*slice +: 14].
+            for (int k = 0; k < 4; k++) begin
+              if (slice == 2'(k)) begin
+                counts[14*k +: 14] <= counts[14*k +: 14] + 14'd1;
+              end
+            end
           end
           if (line == segment_lines || (flit_taken && line + 4'd1 == segment_lines)) begin
             phase <= DRAIN;
