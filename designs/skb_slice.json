@@ -42,6 +42,8 @@
   "bench": {
     "top": "skb_top_tb",
     "files": [
+      "tb/models/fakeram_32x46.sv",
+      "tb/models/fakeram7_256x32.sv",
       "rtl/top/chain_reader.sv",
       "rtl/top/chain_writer.sv",
       "rtl/top/descriptor_table.sv",
