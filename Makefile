@@ -179,3 +179,78 @@ ci-early-slice: $(SLICE_PLACED).odb
 
 ci-early-top: $(TOP)/synth.v
 	signoff run signoff/skb_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
+
+# PICTURES
+# The pictures in runs/pictures are made from the build by this target and
+# reduced to 64 colours to keep them small.
+PICTURES := runs/pictures/skb_slice_placed.png runs/pictures/skb_slice_routed.png \
+  runs/pictures/skb_top_placed.png runs/pictures/skb_top_routed.png
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+runs/pictures/skb_slice_placed.png: $(SLICE_LAYOUT)/skb_slice.png
+runs/pictures/skb_slice_routed.png: $(SLICE_LAYOUT)/final.png
+runs/pictures/skb_top_placed.png: $(TOP_LAYOUT)/skb_top.png
+runs/pictures/skb_top_routed.png: $(TOP_LAYOUT)/final.png
+$(PICTURES):
+	@mkdir -p $(@D)
+	convert $< -resize 50% -colors 64 $@
+
+# HAND-OFF
+# The views that chip integration takes, from one build.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: top-gds slice-gds slice-views $(CELLS)/dont_use.txt
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/skb_top $(HANDOFF)/skb_slice $(HANDOFF)/constraints $(HANDOFF)/cells
+	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/skb_top/skb_top.gds
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/skb_top/skb_top.v
+	cp $(TOP_LAYOUT)/final.spef $(HANDOFF)/skb_top/skb_top.spef
+	cp $(TOP_LAYOUT)/final.def $(HANDOFF)/skb_top/skb_top.def
+	cp $(SLICE_LAYOUT)/final.gds $(HANDOFF)/skb_slice/skb_slice.gds
+	cp $(SLICE_LAYOUT)/final.v $(HANDOFF)/skb_slice/skb_slice.v
+	cp $(SLICE_LAYOUT)/final.spef $(HANDOFF)/skb_slice/skb_slice.spef
+	cp $(SLICE_VIEWS) $(HANDOFF)/skb_slice/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp scripts/cell_list.py $(CELLS)/dont_use.txt $(HANDOFF)/cells/
+	@echo "hand-off views in $(HANDOFF)"
+
+# FULL SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on each, the slice
+# first, and then the project's own checks on the routed netlists.
+ROUTED_NETLISTS := $(SLICE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice-gds slice-views
+	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/skb_slice
+
+signoff-top: top-gds signoff-slice
+	signoff run signoff/skb_top.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/skb_top
+
+own-checks: top-gds slice-gds
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE)/synth.v $(SLICE_LAYOUT)/final.v
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram*' --macro skb_slice $(TOP)/synth.v $(TOP_LAYOUT)/final.v
+	$(MAKE) check-floorplan-routed scan-shift xcheck ci-unit flat-timing
+
+# The floorplan check again, on the routed layouts with fill left out
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(SLICE_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
+	$(FLOORPLAN_CHECK) --stage final --slice $(SLICE_LAYOUT) --top $(TOP_LAYOUT)
+
+# FLAT TIMING
+# The top's routed netlist with the four slices' routed netlists and
+# parasitics, at the slow and the fast corner, each in a session of its own.
+FLAT := $(BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing: $(SLICE_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
+	@mkdir -p $(FLAT)
+	status=0; for corner in slow fast; do \
+	  env CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) TOP_LAYOUT=$(TOP_LAYOUT) SLICE_LAYOUT=$(SLICE_LAYOUT) \
+	    REPORT=$(FLAT)/$$corner sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$corner.log 2>&1 || status=1; \
+	  tail -n 7 $(FLAT)/$$corner.log; \
+	done; exit $$status

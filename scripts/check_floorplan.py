@@ -17,6 +17,7 @@ ASPECT = (1.8, 2.4)
 CHAIN_MAX = 600
 TOP_STRAP_PITCH = 10.0
 EDGE_SPREAD = 0.8
+FILL_PREFIXES = ("FILLER", "DECAP")
 LAYERS = {"skb_slice": ("M5", "M5"), "skb_top": ("M7", "M9")}
 
 SLICE_SIDES = [
@@ -267,6 +268,8 @@ def utilization(layout, sizes, core):
     area = 0.0
     missing = set()
     for master, *_rest in layout.components.values():
+        if master.startswith(FILL_PREFIXES):
+            continue
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
         else:
@@ -278,8 +281,8 @@ def utilization(layout, sizes, core):
 
 # SLICE
 
-def check_slice(report, directory, settings, platform):
-    layout = Layout(directory / "6_place.def")
+def check_slice(report, directory, settings, platform, stage):
+    layout = Layout(directory / f"{stage}.def")
     lefs = [platform / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL")]
     sizes = lef_sizes(lefs + [platform / "lef" / f"{SLICE_MACRO}.lef"])
     core = numbers(settings["core_area"])
@@ -318,8 +321,8 @@ def check_slice(report, directory, settings, platform):
 
 # TOP
 
-def check_top(report, directory, settings, platform, slice_dir):
-    layout = Layout(directory / "6_place.def")
+def check_top(report, directory, settings, platform, slice_dir, stage):
+    layout = Layout(directory / f"{stage}.def")
     check_outline(report, layout, settings, TOP_SIZE)
     check_layers(report, layout, settings, "skb_top")
     width = layout.die[2] - layout.die[0]
@@ -386,6 +389,7 @@ def main():
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--slice", type=Path, help="the slice's layout folder")
     parser.add_argument("--top", type=Path, help="the top's layout folder")
+    parser.add_argument("--stage", default="6_place", help="the layout stage to read (6_place or final)")
     args = parser.parse_args()
     if not args.slice:
         parser.error("the slice's layout folder is needed")
@@ -393,10 +397,10 @@ def main():
     report = Report()
     try:
         check_slice(report, args.slice, read_settings(args.flow, "skb_slice", args.platform, args.slice),
-                    args.platform)
+                    args.platform, args.stage)
         if args.top:
             check_top(report, args.top, read_settings(args.flow, "skb_top", args.platform, args.slice),
-                      args.platform, args.slice)
+                      args.platform, args.slice, args.stage)
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.check("readable inputs", False, str(error))
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
