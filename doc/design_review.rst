@@ -159,3 +159,25 @@ Two rules of the plan changed as a result, and the change was checked the same w
      - serious
      - Every state change goes through one table port, which reads the state again before it writes it.
      - Murphi cycle model ``pipeline``; bench ``test=eviction`` sweep of decoder starts
+
+Top floorplan
+-------------
+
+The top floorplan was changed after its first placement and global route.
+The case below comes from that layout.
+This change has not yet had a review of its own like the plan's, and that review is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - With the planned 36.3 um control column, the DMA pins reached out over slices 1 and 2, global routing asked for 205% of the tracks at the column's north corners, and the top's control logic spilled into the spine. Repair buffers on the slice north nets fell over the slices and were moved into the spine, and the pass-through port buffers were kept out of their fenced columns. Worst setup slack at placement was -326 ps.
+     - serious
+     - Control column 72.576 um wide (die 535.68 um), DMA and register pins over it, a fixed repeater for every slice north pin (two for the outputs and inputs of slices 0 and 3), pass-through port buffers fenced with their registers and the second stage in bands beside its pins. Fences come down before legalization.
+     - ``make check-floorplan``; top layout to GDS, then ``signoff run --only slack,electrical`` (run record of the top floorplan)

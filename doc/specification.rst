@@ -254,23 +254,50 @@ SLVT cells stay within 28% of the cells at each level.
 Floorplan
 ---------
 
-The die is 499.392 x 250.56 um, about twice as wide as it is tall.
+The die is 535.68 x 250.56 um, 2.14 times as wide as it is tall.
 From west to east it holds the west pass-through column, slice 0, a plain channel, slice 1, the control column, slice 2, a plain channel, slice 3 and the east pass-through column.
 The spine runs under all of them along the south edge.
 
-=====================  ================  ============================================================
+=====================  ================  ==============================================================
 region                 size (um)         contents
-=====================  ================  ============================================================
+=====================  ================  ==============================================================
 slice                  105.84 x 221.4    8 ``fakeram_256x64``, the slice's logic, 52% utilization
-plain channel          9.936             top routing and repeaters only (12 at most)
-control column         36.288 x 221.4    top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
+plain channel          9.936             top routing, repeaters of slice 0 or 3 (12 at most)
+control column         72.576 x 221.4    top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
 west and east columns  9.936 x 221.4     first and second pass-through stages
-spine                  499.392 x 24.84   pass-through crossing, south handshakes, groups to the slices
-=====================  ================  ============================================================
+spine                  535.68 x 24.84    pass-through crossing, stream control, groups to the slices
+=====================  ================  ==============================================================
 
-The width adds up as 9.936 + 4 x 105.84 + 2 x 9.936 + 36.288 + 9.936 = 499.392 um.
+The width adds up as 9.936 + 4 x 105.84 + 2 x 9.936 + 72.576 + 9.936 = 535.68 um.
 The height is 1.08 um of margin, the 24.84 um spine, the 221.4 um slices and 3.24 um of margin at the north edge, 250.56 um in all.
 The widths are multiples of the placement site and the heights of the row pitch.
+
+Control column.
+The column is sized by the north edge and by the wires that land in it, not by its cells.
+
+- The north edge over the column carries the DMA link (282 outbound and 281 inbound pins), the register port, clocks, resets and the scan enable, about 690 pins in all.
+  On alternate M5 and M7 tracks about 10 pins fit in a micron, so the rows need 70 um: 28 um for each DMA direction and 14 um between them.
+- Each slice has 578 signal pins on its north edge (two 256-bit lines, their valids and the segment commands).
+  All 2,312 of them end in the column, and 1,156 enter it from each side on M6 over slices 1 and 2.
+- At 36.3 um the column took every DMA pin that did not fit over it over slices 1 and 2, and global routing asked for up to 205% of the tracks at its north corners (see the run record of the top floorplan).
+- The top's cells take about 4,900 um2 in the column, a third of its area, so the wider column leaves room for repeaters and hold buffers.
+
+Both top SRAMs stand at the column's west edge against slice 1, mirrored so that their pins face the column, at 32.4 and 75.6 um.
+Their M4 pins sit on the 48 nm track grid and the rows on a 270 nm pitch from the core edge, so each table stands at a multiple of 2.16 um.
+
+North repeaters.
+A slice's north pins are centred on its edge, and their outputs are small buffers inside the slice that reach the 320 ps slew limit at about 40 fF of load.
+No cell may stand over a slice, so every north pin gets a repeater fixed before placement.
+
+- For slices 0 and 3 the repeaters stand in the plain channel next to them (``BUFx12f``), for slices 1 and 2 in a strip of the column 9.9 um wide along their edge (``BUFx8``).
+- They fill every other row from the top down, four to a row.
+  The slice's outputs take the top rows, the farthest pin highest, so that a slice output drives at most about 120 um of wire.
+- The outputs of slices 0 and 3 get a second repeater lower in their channel.
+  Their wires then cross slices 1 and 2 below the top band that the weak outputs of those slices use.
+- No later step buffers these nets, and the column's drivers of slice inputs are set to ``INVx8`` or ``BUFx8``.
+
+The control units, the top's own registers and the port buffers of the north edge are fenced into the column during global placement.
+The fences come down before legalization, because the legalizer keeps every other cell out of a fence and would push the buffers that repair adds to their nets out of the column.
 
 Slice outline.
 The plan's 98 x 190 um slice came out at 66% utilization with the synthesized netlist, so the outline was derived again from the placed cells.
@@ -287,11 +314,14 @@ A soft blockage 2.16 um wide beside each macro pin edge keeps room for hold buff
 Inside a slice, bank 0's four macros are stacked along the west edge, mirrored so that their pins face east, and bank 1's along the east edge at R0, pins facing west.
 The datapath runs between the two columns, with ingress, lanes and egress at the south edge and the spill, refetch and segment ports at the north edge.
 All four slices are placed R0, so their south pins keep the bus order.
-A slice's north pins are centred on its edge, so the routes of slices 0 and 3 to the control column are about 157 um long, and M6 over slices 1 and 2 carries two slices' buses.
 The top routes over the slices only on M6 and M7, with no buffer over a slice.
 
-The pass-through bus crosses the die in its middle cycle, on M4 and M6 in the spine, with repeaters.
-Its first stage is in the west column and its second in the east column.
+Pass-through.
+The bus crosses the die in its middle cycle, in the spine, on eight fixed ``BUFx6f`` repeaters for each bit, 75 um apart.
+The first stage stands in the west column wherever the placer puts it between its pin and the spine, because the input budget leaves room for that way.
+The second stage is fenced into eight bands of the east column, 30.8 um tall, each beside its pins.
+Its clock arrives late at the east edge and the port takes 425 ps of the period, while the way up from the spine falls in the middle cycle, which has all of it.
+The pass-through's port buffers join the fence of the register behind them.
 
 Layers and power
 ----------------

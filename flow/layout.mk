@@ -17,10 +17,11 @@ SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # settings of its level and the layout library, and the top's the slice's
 # views
 SLICE_INPUTS := $(SLICE_SDC) constraints/skb_slice.sdc $(DONT_USE) flow/skb_slice/settings.tcl $(LAYOUT_LIBRARY)
-TOP_INPUTS := $(TOP_SDC) constraints/skb_top.sdc $(DONT_USE) flow/skb_top/settings.tcl $(LAYOUT_LIBRARY) $(SLICE_VIEWS)
+TOP_INPUTS := $(TOP_SDC) constraints/skb_top.sdc $(DONT_USE) flow/skb_top/settings.tcl $(LAYOUT_LIBRARY) $(SLICE_VIEWS) \
+  $(PNR_HOOKS)
 
 layout_environment = env FLOW_DIR=flow DESIGN=$(1) RESULTS=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
-  NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) DONT_USE=$(DONT_USE) SLICE_LAYOUT=$(SLICE_LAYOUT)
+  NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) DONT_USE=$(DONT_USE) SLICE_LAYOUT=$(SLICE_LAYOUT) PNR_HOOKS=$(PNR_HOOKS)
 
 # run_layout design,sdc,script,log[,more environment]
 define run_layout
@@ -68,7 +69,8 @@ $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),4_grid,flow/s
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),5_scan,flow/common/scan_swap.tcl,\
   $(TOP_LAYOUT)/4_grid.odb))
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_INPUTS),6_place,flow/skb_top/place.tcl,\
-  $(TOP_LAYOUT)/5_scan.odb flow/skb_top/crossing.tcl))
+  $(TOP_LAYOUT)/5_scan.odb flow/skb_top/crossing.tcl flow/skb_top/repeaters.tcl \
+  flow/skb_top/fences.tcl))
 
 # PICTURES
 # OpenROAD cannot read the layout tool's database, so pictures are drawn

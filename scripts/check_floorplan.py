@@ -8,7 +8,7 @@ from pathlib import Path
 
 # TARGETS
 SLICE_SIZE = (106.0, 221.0)
-TOP_SIZE = (499.0, 251.0)
+TOP_SIZE = (536.0, 251.0)
 SIZE_TOLERANCE = 0.05
 SLICE_UTILIZATION = 52.0
 SLICE_MACRO = "fakeram_256x64"

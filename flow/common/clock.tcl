@@ -26,7 +26,7 @@ proc layout::detach_macro_clocks {masters pin} {
 }
 
 proc layout::is_repeater {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc layout::repeater_output {inst} {
@@ -61,7 +61,7 @@ proc layout::register_leaf_nets {root_net} {
       if {[is_repeater $inst]} {
         set output [repeater_output $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          set flip [string match INV* [[$inst getMaster] getName]]
+          set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
           lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {

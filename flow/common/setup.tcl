@@ -167,10 +167,18 @@ proc layout::repair_limits {} {
 
 # STAGES
 
+# The layout tool's own settings stay with the tool's make include
+proc layout::tool_settings {} {
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+  }
+}
+
 proc layout::open_netlist {} {
   read_views
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)
+  tool_settings
   read_dont_use
   read_constraints
   set_parasitics
@@ -183,6 +191,7 @@ proc layout::open_stage {stage {constraints 1} {corners slow}} {
   variable results
   read_views $corners
   read_db $results/$stage.odb
+  tool_settings
   read_dont_use
   set_parasitics
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -1,7 +1,19 @@
-# SPINE SITES
+# FREE SITES
+
+# Taps, end caps and cells placed by hand hold sites that a new repeater
+# must not take
+proc layout::note_placed {} {
+  variable free_from
+  array unset free_from
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend free_from([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
 
 proc layout::spine_rows {top} {
-  variable free_from
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -9,18 +21,8 @@ proc layout::spine_rows {top} {
       lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
     }
   }
-  set rows [lsort -integer -index 0 -unique $rows]
-
-  # Taps and end caps already hold some sites
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isPlaced]} {
-      set box [$inst getBBox]
-      if {[$box yMax] <= $top} {
-        lappend free_from([$box yMin]) [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-  return $rows
+  note_placed
+  return [lsort -integer -index 0 -unique $rows]
 }
 
 proc layout::take_site {row x width} {
@@ -91,7 +93,8 @@ proc layout::crossing_nets {} {
 # REPEATERS
 # The bus crosses the die in the spine, on repeaters fixed at evenly spaced
 # places between the two columns. Left to the placer, its nets would run
-# straight over the slices, where no repeater can stand.
+# straight over the slices, where no repeater can stand. The last net, up
+# the east column to the register, is left to repair.
 proc layout::place_crossing {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -122,11 +125,75 @@ proc layout::place_crossing {} {
       [$buffer findITerm A] connect $previous
       set previous [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $previous
-      lappend nets $name
+      if {$stage < $stages - 1} {
+        lappend nets $name
+      }
     }
     $data connect $previous
     incr bit
   }
   set_dont_touch [get_nets $nets]
   puts "crossing: $bit bits on $stages repeaters each, in [llength $rows] spine rows"
+}
+
+# BANDS
+# The east column's fence is cut into bands, and each second-stage register
+# moves with its inverter into the band beside its pin. Its clock comes late
+# at the edge of the die, and the port takes most of the period, so the way
+# up from the spine is left to the middle cycle.
+proc layout::band_column {column band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set group [$block findGroup $column]
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set members [$group getInsts]
+
+  # Each member takes the height of the pin on its nets, or of the member
+  # it is wired to
+  set height_of [dict create]
+  foreach pass {ports neighbours} {
+    foreach inst $members {
+      if {[dict exists $height_of $inst]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {D QN A Y} || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {$pass eq "ports"} {
+          foreach bterm [[$iterm getNet] getBTerms] {
+            set pin [$bterm getBBox]
+            dict set height_of $inst [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          }
+        } else {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[dict exists $height_of [$other getInst]]} {
+              dict set height_of $inst [dict get $height_of [$other getInst]]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set count [expr {max(1, round(([$box yMax] - [$box yMin]) / ($band * $dbu)))}]
+  set step [expr {([$box yMax] - [$box yMin]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set part [odb::dbRegion_create $block ${column}_$i]
+    set bottom [expr {[$box yMin] + $i * $step}]
+    odb::dbBox_create $part [$box xMin] $bottom [$box xMax] [expr {$i == $count - 1 ? [$box yMax] : $bottom + $step}]
+    set bands($i) [odb::dbGroup_create $part ${column}_$i]
+  }
+  foreach inst $members {
+    if {![dict exists $height_of $inst]} {
+      error "[$inst getName] in the $column is wired to no pin"
+    }
+    set i [expr {min($count - 1, max(0, ([dict get $height_of $inst] - [$box yMin]) / $step))}]
+    $group removeInst $inst
+    $bands($i) addInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "crossing: [llength $members] cells of the $column in $count bands of [format %.1f [expr {$step / double($dbu)}]] um"
 }

@@ -55,7 +55,9 @@ foreach inst $slices {
 
 # CONTROL COLUMN SRAMS
 # Both tables stand against slice 1, mirrored so that their pins face the
-# control logic in the column.
+# control logic in the column. Their M4 pins lie on the 48 nm tracks and
+# the rows on a 270 nm pitch from the core edge, so each table's height is
+# a multiple of 2.16 um, or the router finds no way into its pins.
 set column_left [expr {$slice_x(1) + $slice_width}]
 set segment [instances_of $segment_master]
 set descriptor [instances_of $descriptor_master]
@@ -64,8 +66,8 @@ if {[llength $segment] != 1 || [llength $descriptor] != 1} {
 }
 set segment_height [expr {[[$segment getMaster] getHeight] / double($dbu)}]
 place_macro -macro_name [$segment getName] -location [list $column_left $segment_table_y] -orientation MY -exact
-place_macro -macro_name [$descriptor getName] -location [list $column_left [expr {$segment_table_y + $segment_height}]] \
-  -orientation MY -exact
+set descriptor_y [expr {ceil(($segment_table_y + $segment_height) / $sram_y_grid) * $sram_y_grid}]
+place_macro -macro_name [$descriptor getName] -location [list $column_left $descriptor_y] -orientation MY -exact
 $segment setPlacementStatus FIRM
 $descriptor setPlacementStatus FIRM
 
@@ -73,7 +75,7 @@ layout::check_macros
 
 # PLAIN CHANNELS
 # Global placement keeps logic out of the channels, which are left to top
-# routing and to the repeaters that repair places later.
+# routing and to the repeaters of slices 0 and 3.
 foreach k {0 2} {
   set left [expr {$slice_x($k) + $slice_width}]
   create_blockage -region [list $left $slice_y $slice_x([expr {$k + 1}]) $core_top] -soft
@@ -131,6 +133,43 @@ foreach {name pattern left right} [list \
   }
   puts "macros: $registers registers and $followers inverters fenced into the $name"
 }
+
+# CONTROL FENCE
+# The scan outputs' buffers are left out, because each will stand at the
+# end of its chain.
+proc drives_scan_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[string match scan_* [$bterm getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The control units, the top's own registers and its glue stay inside the
+# control column or the spine below it. Drawn towards the repeaters of
+# slices 0 and 3, they would otherwise settle in the spine under slice 1 or
+# in the channels.
+set region [odb::dbRegion_create $block control_column]
+odb::dbBox_create $region [expr {round($column_left * $dbu)}] [$core yMin] [expr {round($slice_x(2) * $dbu)}] [$core yMax]
+set group [odb::dbGroup_create $region control_column]
+set fenced 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set unit [lindex [split $name .] 0]
+  if {$unit in $control_units || ($unit eq $name && ![drives_scan_port $inst])} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "macros: $fenced cells fenced into the control column"
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

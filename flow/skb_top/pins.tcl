@@ -40,8 +40,9 @@ for {set k 0} {$k < 4} {incr k} {
     }
   }
 }
-set handshake [layout::ports enc_valid enc_ready enc_tag enc_last dec_valid dec_ready dec_tag dec_last \
-                 sum_valid sum_ready sum_last]
+# sum_last comes from slice 0 alone, so it stands at the west end
+set handshake [layout::ports sum_last sum_valid sum_ready enc_valid enc_ready enc_tag enc_last dec_valid dec_ready \
+                 dec_tag dec_last]
 layout::place_pin_row $handshake bottom $slice_right $slice_left $south_pin_layers
 
 # NORTH EDGE

@@ -3,10 +3,16 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/skb_top/crossing.tcl
+source $::env(FLOW_DIR)/skb_top/repeaters.tcl
+source $::env(FLOW_DIR)/skb_top/fences.tcl
 layout::open_stage 5_scan
 
 # PASS-THROUGH CROSSING
 layout::place_crossing
+layout::band_column east_column $east_band
+
+# NORTH REPEATERS
+layout::place_north_repeaters
 
 # Delay cells are kept for hold repair. As data buffers they cost 100 to
 # 300 ps a stage, and timing-driven placement would otherwise pick them.
@@ -36,11 +42,16 @@ close $file
 # Every port that switches gets a buffer of its own, so no port meets logic
 buffer_ports -inputs -outputs
 
+# The buffers of the pass-through, DMA and register ports join the fences
+# of their cells
+layout::fence_port_buffers [layout::ports {*}$fenced_port_buses]
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 layout::repair_limits
 repair_timing -setup
+layout::drop_fences
 detailed_placement
 check_placement
 

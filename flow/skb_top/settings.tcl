@@ -6,8 +6,8 @@ set block_libs [list $::env(SLICE_LAYOUT)/skb_slice_%.lib \
 
 # FLOORPLAN
 set site asap7sc7p5t
-set die_area {0 0 499.392 250.56}
-set core_area {1.08 1.08 498.312 247.32}
+set die_area {0 0 535.68 250.56}
+set core_area {1.08 1.08 534.6 247.32}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
@@ -18,21 +18,23 @@ set slice_master skb_slice
 set slice_index_pattern {g_slice[^0-9]*([0-9]+)}
 set west_column 9.936
 set channel 9.936
-set control_column 36.288
+set control_column 72.576
 set spine 24.84
 set descriptor_master fakeram_32x46
 set segment_master fakeram7_256x32
-set segment_table_y 112.32
+set segment_table_y 32.4
+set sram_y_grid 2.16
 set macro_halo 1.08
 set west_stage_pattern u_passthrough.west_*
 set east_stage_pattern u_passthrough.east_*
+set control_units {u_residency_control u_dma_link u_register_port u_reset_sync}
 
 # PINS
 set south_pin_layers {M5}
 set north_pin_layers {M5 M7}
 set side_pin_layers {M4 M6}
-set dma_pin_span 120.0
-set control_pin_span 34.0
+set dma_pin_span 28.0
+set control_pin_span 14.0
 set pin_strap_clearance 0.1
 
 # GRID
@@ -55,8 +57,19 @@ set scan_enable_fanout 24
 
 # PLACEMENT
 set place_density 0.55
-set crossing_stages 6
-set crossing_buffer BUFx4_ASAP7_75t_R
+set fenced_port_buses {wb_in_data wb_in_side wb_out_data wb_out_side dma_link_up dma_tx_valid dma_tx_kind dma_tx_tag
+  dma_tx_slice dma_tx_line dma_tx_data dma_tx_credit dma_rx_valid dma_rx_kind dma_rx_tag dma_rx_slice dma_rx_line
+  dma_rx_data dma_rx_credit reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+set crossing_stages 8
+set crossing_buffer BUFx6f_ASAP7_75t_R
+set east_band 30.0
+set channel_repeater BUFx12f_ASAP7_75t_R
+set column_repeater BUFx8_ASAP7_75t_R
+set north_driver_inverter INVx8_ASAP7_75t_R
+set north_driver_buffer BUFx8_ASAP7_75t_R
+set repeater_strip 9.936
+set repeater_columns 4
+set repeater_row_step 2
 
 # CLOCK TREE AND REPAIR
 set repair_corners {slow fast}
@@ -66,7 +79,11 @@ set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
 set setup_margin 0
-set hold_margin 5
+# The west column's registers are clocked after the reference register at
+# FF and before it at SS, so the window of the pass-through inputs is
+# narrow. Rerouting after the repair on global routes took up to 14 ps of a
+# 5 ps margin, and 10 ps gave more setup misses at SS than 15.
+set hold_margin 15
 
 # ROUTING AND FILL
 set routing_adjustment 0.25
