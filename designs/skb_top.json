@@ -84,6 +84,7 @@
       "+test=rates",
       "+test=oversize",
       "+test=eviction",
+      "+test=prefetch",
       "+test=reset_core",
       "+test=reset_register",
       "+test=registers",

@@ -23,27 +23,27 @@ Review of the plan
      - An unpacker with two lines and a next-offset table for the current window only lost a cycle at every line advance: 16 dense groups (9 lines) gave 16 sums in 25 cycles.
      - serious
      - Three-line window, with next-offset tables for the current and the next window computed one stage ahead.
-     - bench ``test=patterns`` (dense, all-zero and mixed groups at one group a cycle, rate checked); unit bench ``tests/unit`` (rate and refetch latency)
+     - bench ``test=rates`` (192 dense, all-zero and mixed beats each, write and read rates checked); unit bench ``tests/unit`` at 16 and 8 lanes (rate and refetch latency). At 8 lanes a cycle lost at each line advance does not show at the top, so the unit bench at 16 lanes is the check.
    * - R2
      - A tensor larger than a slice (576 lines against 512), or one dense in slice 0 alone, left the eviction search without a victim, and ``enc_ready`` stayed low.
      - serious
      - The tensor being written is spilled from its head, and at its end the rest of it too; it is refetched during its decoder layer into freed segments.
-     - bench ``test=oversize``; Murphi message model (store smaller than one tensor); reference model tests
+     - bench ``test=oversize`` (1,800 dense beats; 1,000 beats dense in slice 0 alone; a writer with the store held by a read) and ``test=sizes`` (513 lines in slice 0); Murphi message model (store smaller than one tensor); reference model tests
    * - R3
      - Refetching Y (layer 13) evicted X (layer 12), whose refetch evicted Y, without end; a stale search result could spill a tensor that the decoder had just started.
      - serious
      - A refetch evicts only a later tensor; the victim is claimed after its state is checked again, and a decoder lookup in that cycle wins.
-     - Murphi cycle model; bench ``test=spill`` with decoder starts swept over the eviction cycle
+     - Murphi cycle model; bench ``test=eviction`` with decoder starts swept one cycle at a time across the claim
    * - R4
      - After ``rst_n`` alone with 2 credits held by the DMA, 4 more granted after reset let the DMA overflow the receive buffer.
      - serious
      - ``dma_link_up`` output; counters start at zero on both sides and receivers grant their depth after link-up.
-     - bench ``test=reset``
+     - bench ``test=reset_core`` (``rst_n`` with credits held both ways; the DMA model fails on a ninth receive credit or a flit without a credit; beats offered during the reset are taken in its first cycle after)
    * - R5
      - Flops behind a closed clock gate saw no edge during reset, leaving stale sums and an unknown ``sum_valid``.
      - serious
      - The ``clock_gate`` wrapper opens while its domain's synchronized reset is asserted.
-     - bench ``test=reset``; four-state simulation after reset
+     - bench ``test=reset_core`` (reset with the sums stalled and the egress gates closed, no sum left after it); four-state simulation after reset
    * - R6
      - With 8 lanes the block gives one sum every two cycles.
      - minor
@@ -53,17 +53,17 @@ Review of the plan
      - A registered ``sum_ready`` lost beat n when the NPU held off, and waiting for acceptance gave a third of the rate.
      - serious
      - ``sum_ready`` reaches only the egress pointer and valid flops, through the joint pop of the four slices.
-     - bench ``test=backpressure``
+     - bench ``test=backpressure`` and ``test=spills`` (random ``sum_ready`` with stalls of up to 30 cycles, every sum checked)
    * - R8
      - Four heads and four line counts do not fit the 46-bit descriptor.
      - serious
      - Descriptor holds four heads and a 14-bit beat count; line counts are kept per segment.
-     - bench ``test=sizes`` (1 to 512 lines a slice); reference model tests
+     - bench ``test=sizes`` (1 to 513 lines a slice, tensors ending at segment boundaries); reference model tests
    * - R9
      - Only the request of the register handshake was synchronized.
      - minor
      - Acknowledge synchronized into ``reg_clk``; read data held from before the acknowledge until the request falls.
-     - sign-off crossings check; bench ``test=registers`` at two clock ratios
+     - sign-off crossings check; bench ``test=registers`` with ``reg_clk`` at 5 ns and 3.1 ns, and ``test=reset_register``
    * - R10
      - The slice's IR run fed along its whole M5 pins hid 0.6% of drop between the top's straps.
      - serious
@@ -101,22 +101,22 @@ Second reading of the plan
      - A dense tensor of 1,800 beats needs 127 segments a slice. Spilled from its head, it left its first 63 segments at the DMA and its last 64 on chip, so the refetch of line 0 found no free segment and the decoder hung.
      - serious
      - At its ``enc_last`` a head-spilled tensor is spilled whole, and its refetch starts at line 0 in free segments.
-     - bench ``test=oversize``; Murphi message model; reference model test of 1,800 beats
+     - bench ``test=oversize`` (1,800 dense beats alone: the spill starts before ``enc_last`` and leaves as one spill with one ``WRITE_DONE``, each slice is fetched from line 0 up, every sum checked); Murphi message model; reference model test of 1,800 beats
    * - S2
      - After a spill, the per-slice line counts were gone: 800 beats may be 50 to 450 lines in a slice.
      - serious
      - ``SPILL_END`` carries a header with the four line counts, and a refetch reads it by ``FETCH_HDR`` before any line.
-     - bench ``test=oversize`` (slice 0 dense, the rest zero) and ``test=spill``; the DMA model checks each header against the lines sent
+     - bench ``test=oversize`` (800 beats dense in slice 0 alone, 450 and 50 lines, evicted by a tensor that rewrites every segment entry it had, then refetched); the DMA model checks each header against the lines sent
    * - S3
      - A refetch that followed the last spilled line could read the DMA's memory before its write queue had drained, and expand stale data.
      - serious
      - The DMA answers ``SPILL_END`` with ``WRITE_DONE`` once the tensor is in memory, and the tag stays ``SPILLING`` until then.
-     - bench ``test=spill`` with the DMA model's independent read and write channels
+     - bench ``test=eviction`` and ``test=spills``, whose DMA model lets reads pass queued writes and fails on a fetch before ``WRITE_DONE``; decoder reads start inside that window, and a ``WRITE_DONE`` sent before ``SPILL_END`` must leave the tag ``SPILLING``
    * - S4
      - Slices that pop their sums on their own valid flags drop or mix beats when one slice is a cycle behind.
      - serious
      - ``stream_control`` forms one ``sum_pop`` from ``sum_ready`` and all four slices' valid flags and sends it to every slice; the path is budgeted in the slice's port constraints.
-     - bench ``test=backpressure`` with bank conflicts from concurrent writes
+     - bench ``test=spills`` (slices out of step while refetched lines stream in, random ``sum_ready``) and ``test=backpressure``
    * - S5
      - The top's IR run had no power figure for the slices, so it could pass with only its own logic as load.
      - serious
@@ -126,7 +126,7 @@ Second reading of the plan
      - Lines requested before an ``rst_n`` and returned after it could fill a reserved line of a later refetch.
      - serious
      - A low ``dma_link_up`` cancels every earlier request at the DMA, and the block drops any ``LINE_DATA`` that matches no outstanding ``FETCH_LINE``, setting ``ERR.dma``.
-     - bench ``test=reset`` with the DMA model returning a stale line after reset
+     - bench ``test=reset_core``: ``rst_n`` with ``FETCH_LINE`` outstanding, then the DMA model returns one of those lines at link-up and another just ahead of a later fetch of the same tag and slice
 
 Findings of the protocol models
 -------------------------------
@@ -148,7 +148,7 @@ Two rules of the plan changed as a result, and the change was checked the same w
      - With a demand refetch allowed to evict only a later tag, tag 0 (layer 1) was spilled by tag 1 (layer 0), the decoder asked for tag 0, and tag 1 then filled the store: the refetch waited for ever.
      - serious
      - A demand refetch may evict any ``RESIDENT`` tag. R3's loop cannot return, because a prefetch never evicts and the tag that a demand refetch serves is ``READING``.
-     - Murphi message model ``link_one_slice`` and ``link_two_slices``; bench ``test=eviction``; reference model test of the earlier-layer victim
+     - Murphi message model ``link_one_slice`` and ``link_two_slices``; bench ``test=oversize`` (a demand refetch into a full store evicts the tag of an earlier layer); reference model test of the earlier-layer victim
    * - P2
      - A prefetch took the segments that the writer needed, the writer evicted the prefetched tag, and the next prefetch brought it back, without end.
      - serious

@@ -49,6 +49,16 @@ module dma_model
   bit stale_pending = 0;
   bit unsolicited_pending = 0;
   bit reserved_pending = 0;
+  bit header_pending = 0;
+  bit done_bogus_pending = 0;
+  bit early_done_armed = 0;                 // answer the next spill's first line with a WRITE_DONE
+  bit early_done_pending = 0;
+  logic [4:0] early_done_tag;
+  bit early_done_sent = 0;
+  int early_done_before = 0;                // WRITE_DONE of that tag sent before it
+  flit_t stale_lines[$];                    // answers to FETCH_LINE outstanding when the link went down
+  flit_t stale_held;
+  bit stale_held_valid = 0;
 
   // MEMORY
   line_t memory[int];
@@ -62,6 +72,7 @@ module dma_model
   bit spilled[32] = '{default: 0};
   bit header_sent[32] = '{default: 0};
   line_t spill_header[32];
+  int fetch_next[32][4] = '{default: '{default: 0}};
 
   // COUNTS
   int spill_lines = 0;
@@ -76,8 +87,12 @@ module dma_model
   int spills_started[32] = '{default: 0};
   int first_spill_cycle[32] = '{default: 0};
   int write_done_count[32] = '{default: 0};
+  int lines_fetched[32] = '{default: 0};
   int last_activity_cycle = 0;
   int link_rises = 0;
+  int lines_outstanding_at_reset = 0;
+  int stale_during_refetch = 0;             // stale lines sent while the block fetched lines of that tag
+  int reads_before_done = 0;                // decoder reads that began before their tag's WRITE_DONE
 
   function automatic int key(logic [4:0] tag, logic [1:0] slice, logic [13:0] line);
     return (int'(tag) << 16) | (int'(slice) << 14) | int'(line);
@@ -98,7 +113,8 @@ module dma_model
 
   function automatic bit idle();
     return inbox.size() == 0 && write_queue.size() == 0 && read_queue.size() == 0 && outbox.size() == 0
-           && credits_owed == 0 && !stale_pending && !unsolicited_pending && !reserved_pending;
+           && credits_owed == 0 && !stale_pending && !unsolicited_pending && !reserved_pending
+           && !header_pending && !done_bogus_pending && !early_done_pending;
   endfunction
 
   function automatic bit credits_home();
@@ -113,6 +129,23 @@ module dma_model
     reserved_pending = 1;
   endfunction
 
+  function automatic void send_unexpected_header();
+    header_pending = 1;
+  endfunction
+
+  function automatic void send_unexpected_done();
+    done_bogus_pending = 1;
+  endfunction
+
+  function automatic void send_early_done();
+    early_done_armed = 1;
+  endfunction
+
+  // The tag's spill has not been acknowledged by WRITE_DONE yet.
+  function automatic bit unacknowledged(logic [4:0] tag);
+    return spill_open[tag] || done_pending[tag];
+  endfunction
+
   function automatic void clear_counts();
     spill_lines = 0;
     spill_ends = 0;
@@ -124,6 +157,7 @@ module dma_model
       spills_started[t] = 0;
       first_spill_cycle[t] = -1;
       write_done_count[t] = 0;
+      lines_fetched[t] = 0;
     end
   endfunction
 
@@ -165,6 +199,12 @@ module dma_model
           for (int s = 0; s < 4; s++)
             spill_next[flit.tag][s] = 0;
           spills_started[flit.tag]++;
+          if (early_done_armed) begin
+            early_done_armed = 0;
+            early_done_pending = 1;
+            early_done_tag = flit.tag;
+            early_done_before = write_done_count[flit.tag];
+          end
           if (first_spill_cycle[flit.tag] < 0)
             first_spill_cycle[flit.tag] = bench_cycle;
         end
@@ -200,6 +240,8 @@ module dma_model
       end
       FETCH_HDR: begin
         fetch_headers++;
+        for (int k = 0; k < 4; k++)
+          fetch_next[flit.tag][k] = 0;
         if (tensor != null && !tensor.read_offered) begin
           prefetches++;
           prefetch_order.push_back(int'(flit.tag));
@@ -210,14 +252,66 @@ module dma_model
       end
       FETCH_LINE: begin
         fetch_lines++;
+        lines_fetched[flit.tag]++;
         if (!spilled[flit.tag])
           bench_error($sformatf("FETCH_LINE of %s, a tag with no spill acknowledged by WRITE_DONE", name));
         else if (!header_sent[flit.tag])
           bench_error($sformatf("FETCH_LINE of %s before its HDR_DATA", name));
         else if (flit.line >= spill_header[flit.tag][14*flit.slice +: 14])
           bench_error($sformatf("FETCH_LINE of %s, a line that was not spilled", name));
+        else if (int'(flit.line) != fetch_next[flit.tag][flit.slice])
+          bench_error($sformatf("FETCH_LINE of %s, expected line %0d of that slice next", name,
+                                fetch_next[flit.tag][flit.slice]));
+        fetch_next[flit.tag][flit.slice] = int'(flit.line) + 1;
       end
     endcase
+  endfunction
+
+  // STALE LINES
+  // The answers that a DMA which ignored the link going down would still return.
+  function automatic void keep_stale_lines();
+    flit_t answer;
+    stale_lines.delete();
+    foreach (outbox[i])
+      if (outbox[i].kind == LINE_DATA)
+        stale_lines.push_back(outbox[i]);
+    foreach (read_queue[i])
+      if (read_queue[i].kind == FETCH_LINE)
+        stale_lines.push_back(read_queue[i]);
+    foreach (write_queue[i])
+      if (write_queue[i].kind == FETCH_LINE)
+        stale_lines.push_back(write_queue[i]);
+    foreach (inbox[i])
+      if (inbox[i].kind == FETCH_LINE)
+        stale_lines.push_back(inbox[i]);
+    lines_outstanding_at_reset = stale_lines.size();
+    foreach (stale_lines[i]) begin
+      answer = stale_lines[i];
+      if (answer.kind == FETCH_LINE) begin
+        answer.kind = LINE_DATA;
+        answer.data = memory.exists(key(answer.tag, answer.slice, answer.line))
+                      ? memory[key(answer.tag, answer.slice, answer.line)] : junk_line(3);
+      end
+      stale_lines[i] = answer;
+    end
+    stale_held_valid = 0;
+    if (stale_lines.size() >= 2) begin
+      stale_held = stale_lines[stale_lines.size()-1];
+      stale_held_valid = 1;
+    end
+  endfunction
+
+  // The second stale line goes out while the block fetches the same slice of the same tag again, just
+  // ahead of the answer to the oldest request. Its line differs from that request's, so the block must
+  // drop it.
+  function automatic void send_stale_before(flit_t request);
+    if (!stale_held_valid || request.tag != stale_held.tag || request.slice != stale_held.slice
+        || request.line == stale_held.line)
+      return;
+    outbox.push_back(stale_held);
+    stale_held_valid = 0;
+    stale_during_refetch++;
+    bad_flits_sent++;
   endfunction
 
   // TAKE ONE FLIT
@@ -265,6 +359,7 @@ module dma_model
         outbox.push_back(answer);
       end
       FETCH_LINE: begin
+        send_stale_before(flit);
         answer.kind = LINE_DATA;
         if (memory.exists(key(flit.tag, flit.slice, flit.line)))
           answer.data = memory[key(flit.tag, flit.slice, flit.line)];
@@ -326,8 +421,10 @@ module dma_model
         bench_error("dma_tx_valid while dma_link_up is low");
       if (rx_credit === 1'b1)
         bench_error("dma_rx_credit while dma_link_up is low");
-      if (link_seen && stale_after_reset)
+      if (link_seen && stale_after_reset) begin
+        keep_stale_lines();
         stale_pending = 1;
+      end
       link_seen = 0;
       link_age = 0;
       inbox.delete();
@@ -339,6 +436,9 @@ module dma_model
       dma_credits = 0;
       unsolicited_pending = 0;
       reserved_pending = 0;
+      header_pending = 0;
+      done_bogus_pending = 0;
+      early_done_pending = 0;
       foreach (spill_open[t]) begin
         spill_open[t] = 0;
         done_pending[t] = 0;
@@ -394,7 +494,7 @@ module dma_model
       // answers
       if (dma_credits > 0) begin
         if (stale_pending) begin
-          drive(made_up_line());
+          drive(stale_lines.size() > 0 ? stale_lines[0] : made_up_line());
           stale_pending = 0;
           bad_flits_sent++;
         end else if (unsolicited_pending) begin
@@ -406,6 +506,28 @@ module dma_model
           flit.kind = RESERVED_KIND;
           drive(flit);
           reserved_pending = 0;
+          bad_flits_sent++;
+        end else if (header_pending) begin
+          flit = made_up_line();
+          flit.kind = HDR_DATA;
+          drive(flit);
+          header_pending = 0;
+          bad_flits_sent++;
+        end else if (early_done_pending) begin
+          flit = made_up_line();
+          flit.kind = WRITE_DONE;
+          flit.tag = early_done_tag;
+          flit.data = '0;
+          drive(flit);
+          early_done_pending = 0;
+          early_done_sent = 1;
+          bad_flits_sent++;
+        end else if (done_bogus_pending) begin
+          flit = made_up_line();
+          flit.kind = WRITE_DONE;
+          flit.data = '0;
+          drive(flit);
+          done_bogus_pending = 0;
           bad_flits_sent++;
         end else if (outbox.size() > 0 && !chance(send_gap_percent)) begin
           flit = outbox.pop_front();

@@ -365,8 +365,11 @@ module skb_top_tb;
       dec_data = dec_current.dec_beats[dec_index];
       dec_tag = dec_current.tag;
       dec_last = dec_index == dec_current.beat_count() - 1;
-      if (dec_current.first_offer_cycle < 0)
+      if (dec_current.first_offer_cycle < 0) begin
         dec_current.first_offer_cycle = cycle;
+        if (dec_current.source != null && dma.unacknowledged(dec_current.tag))
+          dma.reads_before_done++;
+      end
       if (dec_current.source != null)
         dec_current.source.read_offered = 1;
     end else if (junk_when_idle) begin
@@ -755,6 +758,7 @@ module skb_top_tb;
 
   // TEST: BACK-PRESSURE
   task automatic test_backpressure(bit with_spills);
+    logic [31:0] value;
     Tensor tensors[$];
     Tensor tensor;
     ReadJob job;
@@ -768,6 +772,7 @@ module skb_top_tb;
     sum_stall_percent = 2;
     junk_when_idle = 1;
     if (with_spills) begin
+      dma.split_channels = 1;
       dma.take_stall_percent = 30;
       dma.send_gap_percent = 30;
       dma.write_delay_max = 40;
@@ -816,6 +821,18 @@ module skb_top_tb;
       while (dma.line_answers < 200 && busy())
         @(posedge clk);
       dma.send_unsolicited();
+
+      // a WRITE_DONE ahead of the spill's own SPILL_END is dropped, and the tag waits for the real one
+      dma.send_early_done();
+      while (!dma.early_done_sent && busy())
+        @(posedge clk);
+      if (dma.early_done_sent) begin
+        reg_read(REG_TSTAT + 12'(4 * dma.early_done_tag), value);
+        if (value[2:0] == 3'(STATE_SPILLED)
+            && dma.write_done_count[dma.early_done_tag] == dma.early_done_before)
+          bench_error($sformatf("tag %0d became SPILLED on a WRITE_DONE sent before its SPILL_END",
+                                dma.early_done_tag));
+      end
     end
     wait_idle(200000, "back-pressure traffic");
     sum_ready_percent = 100;
@@ -827,6 +844,13 @@ module skb_top_tb;
              dma.fetch_lines);
     if (with_spills && (dma.spill_lines == 0 || dma.fetch_lines == 0))
       bench_error("back-pressure with spills moved no line through the DMA");
+    if (with_spills) begin
+      $display("back-pressure: %0d reads began before their tag's WRITE_DONE", dma.reads_before_done);
+      if (dma.reads_before_done == 0)
+        bench_error("no decoder read began while its tag waited for WRITE_DONE");
+      if (dma.early_done_armed)
+        bench_error("no spill started after the early WRITE_DONE was armed");
+    end
   endtask
 
   // TEST: GROUP RATES
@@ -865,10 +889,12 @@ module skb_top_tb;
   // TEST: TENSORS LARGER THAN THE STORE
   task automatic test_oversize();
     Tensor tensor;
+    Tensor first;
     Tensor held;
     ReadJob job;
     int spills_before;
     int zero_percent[4] = '{0, 100, 100, 100};
+    int held_beats[2] = '{800, 905};
     logic [31:0] value;
 
     read_lanes();
@@ -885,13 +911,23 @@ module skb_top_tb;
     wait_idle(60000, "spill of the oversized tensor");
     reg_expect(REG_TSTAT + 4 * 5, {2'b00, 14'd1800, 13'd0, 3'(STATE_SPILLED)}, 32'h3FFF_0007,
                "oversized tensor after its write");
+    // its head goes while it is written, the rest at enc_last, as one spill with one header
     if (dma.spills_started[5] == 0)
       bench_error("the oversized tensor was never spilled");
+    else if (dma.first_spill_cycle[5] >= tensor.last_cycle)
+      bench_error("the oversized tensor was first spilled after its enc_last");
+    if (dma.spills_started[5] > 1 || dma.write_done_count[5] != 1)
+      bench_error($sformatf("the oversized tensor went out as %0d spills with %0d WRITE_DONE", dma.spills_started[5],
+                            dma.write_done_count[5]));
     job = read_tensor(tensor);
     while (job.sums_taken < 600)
       @(posedge clk);
     reg_expect(REG_STATUS, 32'h5, 32'h7, "STATUS while the oversized tensor is refetched");
     wait_idle(60000, "read of the oversized tensor");
+    // the DMA model checks that each slice is fetched from line 0 up
+    if (dma.lines_fetched[5] != 4 * tensor.line_count[0])
+      bench_error($sformatf("%0d lines of the oversized tensor fetched, it has %0d", dma.lines_fetched[5],
+                            4 * tensor.line_count[0]));
 
     tensor = make_sliced_tensor(6, 1000, zero_percent);
     $display("oversize: tag 6 has %0d, %0d, %0d and %0d lines", tensor.line_count[0], tensor.line_count[1],
@@ -901,28 +937,61 @@ module skb_top_tb;
     wait_idle(60000, "tensor with one dense slice");
     check_quiet("oversize");
 
-    // with the store held by a tensor under read there is no victim, so the writer spills its own head
+    // A tensor dense in slice 0 alone (450 lines there, 50 in the others) is evicted by one that needs
+    // the whole store, which rewrites every segment entry that described it. Its refetch must take the
+    // line counts from the spill header, and it must evict the tensor of the earlier layer to start.
+    configure(10, 2, 9, 61, 3);
+    configure(11, 3, 5, 140, 6);
+    first = make_sliced_tensor(10, 800, zero_percent);
+    tensor = make_plain_tensor(11, 910, 0);
+    write_tensor(first);
+    wait_written(first, 20000);
+    wait_idle(20000, "write of the tensor with one dense slice");
+    write_tensor(tensor);
+    wait_written(tensor, 60000);
+    wait_idle(60000, "write of the tensor that fills the store");
+    reg_expect(REG_TSTAT + 4 * 10, STATE_SPILLED, 32'h7, "tensor with one dense slice after its eviction");
+    reg_expect(REG_TSTAT + 4 * 11, STATE_RESIDENT, 32'h7, "tensor that fills the store");
+    reg_expect(REG_FREE, 0, 32'h7F7F_7F7F, "FREE with the store full");
+    void'(read_tensor(first));
+    wait_idle(60000, "demand refetch into a full store");
+    if (dma.spills_started[11] == 0)
+      bench_error("the demand refetch did not evict the tensor of the earlier layer");
+    reg_expect(REG_TSTAT + 4 * 11, STATE_SPILLED, 32'h7, "tensor of the earlier layer after the refetch");
+    void'(read_tensor(tensor));
+    wait_idle(60000, "read of the evicted tensor");
+    check_quiet("refetch with line counts from the header");
+
+    // With the store held by a tensor under read there is no victim, so the writer spills its own head.
+    // 905 dense beats take all 64 segments a slice, and the read frees one, so each head spill finds a
+    // single closed segment.
     configure(7, 5, 6, 13, 2);
     configure(8, 6, 7, 150, 4);
-    held = make_plain_tensor(7, 800, 0);
-    tensor = make_plain_tensor(8, 200, 0);
-    write_tensor(held);
-    job = read_tensor(held);
-    while (job.sums_taken < 10)
-      @(posedge clk);
-    sum_pause = 1;
-    spills_before = dma.spills_started[8];
-    write_tensor(tensor);
-    wait_written(tensor, 20000);
-    wait_idle_dma(20000);
-    if (dma.spills_started[8] == spills_before)
-      bench_error("the writer found no victim but did not spill its own head");
-    reg_expect(REG_TSTAT + 4 * 8, {2'b00, 14'd200, 13'd0, 3'(STATE_SPILLED)}, 32'h3FFF_0007,
-               "tensor written while the store was held by a read");
-    sum_pause = 0;
-    void'(read_tensor(tensor));
-    wait_idle(60000, "read after the writer spilled its head");
-    check_quiet("writer with no victim");
+    foreach (held_beats[round]) begin
+      held = make_plain_tensor(7, held_beats[round], 0);
+      tensor = make_plain_tensor(8, 200, 0);
+      write_tensor(held);
+      job = read_tensor(held);
+      while (job.sums_taken < 10)
+        @(posedge clk);
+      sum_pause = 1;
+      wait_cycles(40);
+      reg_read(REG_FREE, value);
+      $display("oversize: %0d, %0d, %0d and %0d segments free beside a read of %0d beats", value[6:0], value[14:8],
+               value[22:16], value[30:24], held_beats[round]);
+      spills_before = dma.spills_started[8];
+      write_tensor(tensor);
+      wait_written(tensor, 20000);
+      wait_idle_dma(20000);
+      if (dma.spills_started[8] == spills_before)
+        bench_error("the writer found no victim but did not spill its own head");
+      reg_expect(REG_TSTAT + 4 * 8, {2'b00, 14'd200, 13'd0, 3'(STATE_SPILLED)}, 32'h3FFF_0007,
+                 "tensor written while the store was held by a read");
+      sum_pause = 0;
+      void'(read_tensor(tensor));
+      wait_idle(60000, "read after the writer spilled its head");
+      check_quiet("writer with no victim");
+    end
     $display("oversize: %0d spill lines, %0d fetched lines", dma.spill_lines, dma.fetch_lines);
   endtask
 
@@ -1043,6 +1112,11 @@ module skb_top_tb;
     check_quiet("eviction");
     $display("eviction: %0d spill lines, %0d fetch headers, %0d fetched lines", dma.spill_lines,
              dma.fetch_headers, dma.fetch_lines);
+    // Writes take 20 to 60 cycles and reads 2 to 6, so a read sent before WRITE_DONE returns the
+    // previous victim's lines from the DMA memory.
+    $display("eviction: %0d reads began before their tag's WRITE_DONE", dma.reads_before_done);
+    if (dma.reads_before_done == 0)
+      bench_error("no decoder read began while its tag waited for WRITE_DONE");
   endtask
 
   // TEST: PREFETCH
@@ -1157,6 +1231,9 @@ module skb_top_tb;
     configure(7, 2, 3, 91, 3);
     void'(read_tensor(after));
     wait_idle(20000, "traffic after rst_n");
+    $display("reset: %0d FETCH_LINE outstanding at rst_n", dma.lines_outstanding_at_reset);
+    if (dma.lines_outstanding_at_reset < 2)
+      bench_error("fewer than two FETCH_LINE were outstanding at rst_n");
     if (dma.bad_flits_sent == 0)
       bench_error("the stale LINE_DATA was not sent");
     if (job.first_offer_cycle < 0 || job.sums_taken != 3)
@@ -1174,6 +1251,8 @@ module skb_top_tb;
     for (int t = 2; t >= 0; t--)
       void'(read_tensor(tensors[t]));
     wait_idle(60000, "spill traffic after rst_n");
+    if (dma.stale_during_refetch == 0)
+      bench_error("the second stale LINE_DATA met no refetch of its tag");
     check_quiet("spill traffic after rst_n");
   endtask
 
@@ -1384,6 +1463,12 @@ module skb_top_tb;
     dma.send_unsolicited();
     wait_idle(200, "unsolicited line");
     check_quiet("dropped flits");
+    dma.send_unexpected_header();
+    wait_idle(200, "HDR_DATA that no refetch waits for");
+    check_quiet("unexpected HDR_DATA");
+    dma.send_unexpected_done();
+    wait_idle(200, "WRITE_DONE that no spill waits for");
+    check_quiet("unexpected WRITE_DONE");
     $display("registers: %0d accesses, longest wait for an acknowledge %0d register cycles", host.accesses,
              host.ack_cycles_max);
   endtask
