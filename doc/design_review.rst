@@ -165,7 +165,8 @@ Top floorplan
 
 The top floorplan was changed after its first placement and global route.
 The case below comes from that layout.
-This change has not yet had a review of its own like the plan's, and that review is open.
+The changed floorplan section was then reviewed by a reviewer who had no part in it, from the requirements, the plan and that section alone.
+It found F2 and F3. A third finding, that the change had no power plan, came from an excerpt that ended before the unchanged section on layers and power, and needed no fix.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,13 @@ This change has not yet had a review of its own like the plan's, and that review
      - serious
      - Control column 72.576 um wide (die 535.68 um), DMA and register pins over it, a fixed repeater for every slice north pin (two for the outputs and inputs of slices 0 and 3), pass-through port buffers fenced with their registers and the second stage in bands beside its pins. Fences come down before legalization.
      - ``make check-floorplan``; top layout to GDS, then ``signoff run --only slack,electrical`` (run record of the top floorplan)
+   * - F2
+     - The north edge over the column was counted at about 690 pins without the 200 scan pins, which do not fit there as well at 10 pins a micron.
+     - minor
+     - Only the top's own 20 chains and the scan enable leave over the column. Each slice's 20 chains leave the die straight above the slice, on the north edge over it, and the specification now says so.
+     - ``make check-floorplan`` (pin sides); top global route with no edge short of tracks
+   * - F3
+     - Eight bands of 30.8 um for the second pass-through stage add up to 246.4 um, more than the 221.4 um of the east column beside the slices.
+     - minor
+     - The pass-through columns run the whole core height, through the spine's corners, so the bands have 246.24 um. The specification now says so.
+     - ``make check-floorplan``; placed top (every second-stage register in its band)

@@ -173,18 +173,18 @@ The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
 A new request may start once ``reg_ack`` is low.
 Accesses to unmapped addresses are acknowledged, read as zero and ignore writes.
 
-==============  ======  ======  ==================================================================
-address         name    access  fields
-==============  ======  ======  ==================================================================
-0x000           ID      RO      32'h534B_4201
-0x004           LAYER   RW      [7:0] current layer, [15:8] prefetch distance; reset 0
-0x008           STATUS  RO      [0] link up, [1] spill active, [2] refetch active, [3] writing, [4] reading
-0x00C           ERR     RW1C    [0] free_tag, [1] beats, [2] dma; reset 0
-0x010           FREE    RO      [8k+6:8k] free segments of slice k (0 to 64)
-0x014           PARAM   RO      [4:0] ``LANES`` of the slices (8 or 16)
-0x100 + 4t      TCFG t  RW      [7:0] producer layer, [15:8] consumer layer, [23:16] scale, [27:24] shift; reset 0
-0x200 + 4t      TSTAT t RO      [2:0] state, [29:16] beat count
-==============  ======  ======  ==================================================================
+==============  =======  ======  ==================================================================
+address         name     access  fields
+==============  =======  ======  ==================================================================
+0x000           ID       RO      32'h534B_4201
+0x004           LAYER    RW      [7:0] current layer, [15:8] prefetch distance; reset 0
+0x008           STATUS   RO      [0] link up, [1] spill active, [2] refetch active, [3] writing, [4] reading
+0x00C           ERR      RW1C    [0] free_tag, [1] beats, [2] dma; reset 0
+0x010           FREE     RO      [8k+6:8k] free segments of slice k (0 to 64)
+0x014           PARAM    RO      [4:0] ``LANES`` of the slices (8 or 16)
+0x100 + 4t      TCFG t   RW      [7:0] producer layer, [15:8] consumer layer, [23:16] scale, [27:24] shift; reset 0
+0x200 + 4t      TSTAT t  RO      [2:0] state, [29:16] beat count
+==============  =======  ======  ==================================================================
 
 A write to ``TCFG t`` while tensor ``t`` is not ``FREE`` takes effect for its next use only for the layers.
 Its scale and shift are read when the decoder's first beat of the tensor is taken.

@@ -224,12 +224,12 @@ After 30 ps of setup uncertainty, 5% OCV, the flop's clock-to-output and setup, 
 Clocks, resets and modes
 ------------------------
 
-========  ==========  ===================================  ============
-clock     port        functional                           scan shift
-========  ==========  ===================================  ============
-clk       ``clk``     943 ps (1.06 GHz)                    10 ns
-reg_clk   ``reg_clk`` 5 ns (200 MHz), asynchronous to clk  10 ns
-========  ==========  ===================================  ============
+========  ===========  ===================================  ============
+clock     port         functional                           scan shift
+========  ===========  ===================================  ============
+clk       ``clk``      943 ps (1.06 GHz)                    10 ns
+reg_clk   ``reg_clk``  5 ns (200 MHz), asynchronous to clk  10 ns
+========  ===========  ===================================  ============
 
 The modes are ``func`` and ``shift``, each with its own SDC.
 ``shift`` holds ``scan_en`` at 1.
@@ -264,7 +264,7 @@ region                 size (um)         contents
 slice                  105.84 x 221.4    8 ``fakeram_256x64``, the slice's logic, 52% utilization
 plain channel          9.936             top routing, repeaters of slice 0 or 3 (12 at most)
 control column         72.576 x 221.4    top control, ``fakeram_32x46``, ``fakeram7_256x32``, DMA link, register port
-west and east columns  9.936 x 221.4     first and second pass-through stages
+west and east columns  9.936 x 246.24    first and second pass-through stages, spine corners included
 spine                  535.68 x 24.84    pass-through crossing, stream control, groups to the slices
 =====================  ================  ==============================================================
 
@@ -276,6 +276,7 @@ Control column.
 The column is sized by the north edge and by the wires that land in it, not by its cells.
 
 - The north edge over the column carries the DMA link (282 outbound and 281 inbound pins), the register port, clocks, resets and the scan enable, about 690 pins in all.
+  The top's own 20 scan chains also leave there, and each slice's 20 chains leave straight above that slice.
   On alternate M5 and M7 tracks about 10 pins fit in a micron, so the rows need 70 um: 28 um for each DMA direction and 14 um between them.
 - Each slice has 578 signal pins on its north edge (two 256-bit lines, their valids and the segment commands).
   All 2,312 of them end in the column, and 1,156 enter it from each side on M6 over slices 1 and 2.
