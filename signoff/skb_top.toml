@@ -105,6 +105,12 @@ scheme = "qualified"
 from = ["u_register_port.core_read_data*"]
 reason = "read data, loaded a core cycle before the acknowledge and taken into reg_clk only under the synchronized acknowledge"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-aligned, so the two low address bits select nothing, and no register has a writable bit above 27"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -341,8 +341,11 @@ module dma_link (
   assign head_from_input = take & (store_count == 3'd0) & buffer_push;
   assign store_push = buffer_push & ~head_from_input;
 
+  // Each entry is a register of its own, which the array only names, so
+  // that no reader of the RTL takes the entries for a memory.
   for (genvar i = 0; i < 7; i++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [278:0] entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -353,8 +356,10 @@ module dma_link (
     );
 
     always_ff @(posedge entry_clk) begin
-      store_entry[i] <= incoming;
+      entry <= incoming;
     end
+
+    assign store_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
