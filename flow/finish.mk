@@ -22,7 +22,10 @@ $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),8_grout
   $(TOP_LAYOUT)/7_cts.odb))
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),9_route,flow/common/detail_route.tcl,\
   $(TOP_LAYOUT)/8_groute.odb))
-$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),final,flow/common/finish.tcl,\
+
+# The top's routed layout is timed on extracted wires and repaired before it
+# is filled, so its final database comes from the ECO stage
+$(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),final,flow/skb_top/eco.tcl,\
   $(TOP_LAYOUT)/9_route.odb))
 
 # GDS

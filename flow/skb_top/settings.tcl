@@ -79,11 +79,17 @@ set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
 set setup_margin 0
-# The west column's registers are clocked after the reference register at
-# FF and before it at SS, so the window of the pass-through inputs is
-# narrow. Rerouting after the repair on global routes took up to 14 ps of a
-# 5 ps margin, and 10 ps gave more setup misses at SS than 15.
-set hold_margin 15
+# Hold is repaired once more on extracted wires in the ECO stage, so this
+# margin only has to cover what routing changes. At 15 ps the estimated
+# wires, which put the west column's clock later than extraction does,
+# left the pass-through inputs 60 to 70 ps more hold slack at FF than the
+# margin asked for, which cost about three times as much setup slack at SS.
+set hold_margin 5
+
+# ECO ON EXTRACTED WIRES
+set eco_setup_margin 10
+set eco_hold_margin 5
+set eco_hold_guard 5
 
 # ROUTING AND FILL
 set routing_adjustment 0.25

@@ -1,0 +1,133 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+set ::clock_tree_built 1
+layout::open_stage 9_route 0 $repair_corners
+
+# TIMING ON EXTRACTED WIRES
+# The repairs before detailed routing time the tree on estimated wires,
+# which put the long branch to the west column about 35 ps later against
+# the reference register at FF than extraction does. Hold padding on the
+# pass-through inputs then costs setup at SS, so the routed top is timed
+# again on its extracted wires and repaired here.
+proc layout::time_extracted {name} {
+  variable platform
+  variable results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  read_spef $results/$name.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+layout::time_extracted 10_extracted
+layout::report_stage 10_extracted $repair_corners
+
+# SURPLUS HOLD CELLS
+# Each end that misses the setup margin at the slow corner loses delay
+# cells of its path, the slowest first, as long as its hold slack at the
+# fast corner stays above the hold margin and a guard for the new wire. A
+# cell that also serves other ends can leave them short, and the hold repair
+# below mends those.
+proc layout::surplus_hold_cells {setup_margin hold_margin guard} {
+  set surplus {}
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+              -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set hold [find_timing_paths -path_delay min -scenes fast -to [get_property $end endpoint]]
+    if {$hold eq ""} {
+      continue
+    }
+    set spare [expr {[get_property $hold slack] - $hold_margin - $guard}]
+
+    set cells {}
+    set input_arrival {}
+    foreach point [get_property $hold points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match HB* [get_property $inst ref_name]]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set input_arrival [get_property $point arrival]
+      } elseif {$input_arrival ne ""} {
+        lappend cells [list [get_full_name $inst] [expr {[get_property $point arrival] - $input_arrival}]]
+      }
+    }
+
+    foreach cell [lsort -real -decreasing -index 1 $cells] {
+      lassign $cell name delay
+      if {$delay <= $spare && [lsearch -exact $surplus $name] < 0} {
+        lappend surplus $name
+        set spare [expr {$spare - $delay}]
+      }
+    }
+  }
+  return $surplus
+}
+
+# REPAIR
+set before [layout::instance_count]
+global_route -start_incremental
+set surplus [layout::surplus_hold_cells $eco_setup_margin $eco_hold_margin $eco_hold_guard]
+puts "eco: [llength $surplus] surplus hold cells taken out"
+
+# An empty list would take out every buffer, the clock tree's too
+if {[llength $surplus] > 0} {
+  set cells [get_cells $surplus]
+  if {[llength $cells] != [llength $surplus]} {
+    error "eco: [llength $surplus] surplus hold cells named, [llength $cells] found"
+  }
+  remove_buffers $cells
+}
+
+set_dont_use [get_lib_cells */HB*]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $layout::reports/eco_congestion.rpt
+puts "eco: [expr {[layout::instance_count] - $before}] cells added"
+
+# ROUTE AGAIN
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $layout::reports/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+set file [open $layout::reports/eco_drc.rpt]
+puts "route: [regexp -all -line {^violation type:} [read $file]] markers left"
+close $file
+
+# FILLERS
+# Plain fillers only, because decap cells beside routed wires can break the
+# spacing rules
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# CHECKS
+layout::check_supplies
+set antennas [check_antennas -report_file $layout::reports/antenna.rpt]
+puts "antenna: $antennas nets break the rules"
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches
+layout::save_stage final
+
+# The netlist leaves the fillers out
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $filler_masters {
+      if {[string match $pattern [$master getName]]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $fillers $layout::results/final.v
+
+# REPORTS
+layout::time_extracted final
+layout::report_stage final $repair_corners
