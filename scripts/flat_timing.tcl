@@ -11,14 +11,11 @@ set tag [dict get $tags $corner]
 set platform $::env(PLATFORM_DIR)
 
 # LIBRARIES
-# The SRAM macros have a typical view only, which serves both corners.
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach flavor {RVT LVT SLVT} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]
-    if {[llength $found] != 1} {
-      error "expected one $group $flavor library for $tag, found [llength $found]"
-    }
-    read_liberty [lindex $found 0]
+# The same releases of the cell libraries as the layout flow reads. The
+# SRAM macros have a typical view only, which serves both corners.
+foreach flavor {RVT LVT SLVT} {
+  foreach family {AO_%_211120.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz INVBUF_%_220122.lib.gz SEQ_%_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_${tag}_nldm] $family]
   }
 }
 foreach macro {fakeram_256x64 fakeram_32x46 fakeram7_256x32} {
@@ -41,7 +38,9 @@ foreach slice $slices {
 
 # CONSTRAINTS
 # The top's functional constraints, with every clock propagated through the
-# slices' own trees.
+# slices' own trees. The port budgets then stand against the mean clock
+# arrival at every register of the block, the slices' included.
+set ::clock_tree_built 1
 read_sdc constraints/skb_top_func.sdc
 set_propagated_clock [all_clocks]
 
