@@ -37,6 +37,13 @@ define_pdn_grid -name sram -macro -cells [list $descriptor_master $segment_maste
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# A top SRAM draws its whole current through the straps over it, and the
+# core's thin M5 straps cross the descriptor table only once for each rail,
+# so the SRAMs get M5 straps of their own at a finer pitch, stacked to M8
+add_pdn_stripe -grid sram -layer M5 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] \
+  -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114}
+
 pdngen
 layout::check_supplies -floorplanning
 layout::save_stage 4_grid
