@@ -4,6 +4,7 @@ Runs
 One row for each run that reached a stage worth recording.
 Slack is worst setup slack (WNS) and its total (TNS) at SS, with ideal clocks before the clock tree and propagated clocks after it.
 Hold is worst hold slack at FF.
+Overflow is the global router's count of gcell edges over their adjusted capacity, and of edges short of tracks.
 Area is standard-cell area in um2, without macros.
 A dash means that the stage does not give the figure.
 
@@ -56,7 +57,57 @@ A dash means that the stage does not give the figure.
      - +5.6
      - 0
      - +0.5
-     - 0
+     - 4 over adjusted capacity, 0 short
      - 0
      - 6,088
      - ``slice_route.rst``
+   * - top-place-1
+     - skb_top
+     - placement on the first floorplan, commit 68eb617
+     - -326.4
+     - -7,004
+     - -
+     - 205% demand
+     - -
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-1
+     - skb_top
+     - routed on the wider control column, old chain reader, ``--only slack,electrical``
+     - -14.6
+     - -277
+     - +11.7
+     - 0 short
+     - 0 (router)
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-2
+     - skb_top
+     - routed, GDS, commit 8dc1127, flow's own extraction
+     - -23.3
+     - -396
+     - +8.2
+     - 936 over adjusted capacity, 0 short
+     - 0 (router)
+     - -
+     - ``top_closure.rst``
+   * - top-route-3
+     - skb_top
+     - routed with the ECO stage, GDS, whole sign-off, commit defdec1
+     - +17.0
+     - 0
+     - +7.9
+     - 938 over adjusted capacity, 0 short
+     - 0 (router)
+     - -
+     - ``top_signoff.rst``
+   * - top-route-4
+     - skb_top
+     - routed, wider supply grid, commit bedd566, IR, slack, electrical, routing and grid checks
+     - +0.2
+     - 0
+     - +7.3
+     - not read
+     - 0 (router)
+     - -
+     - ``top_signoff.rst``
