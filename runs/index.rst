@@ -98,7 +98,7 @@ A dash means that the stage does not give the figure.
      - 0
      - +7.9
      - 938 over adjusted capacity, 0 short
-     - 0 (router)
+     - 2,997 in two rules (deck, 281 of 1,404 windows)
      - -
      - ``top_signoff.rst``
    * - top-route-4

@@ -22,6 +22,9 @@ Whole run on top-route-3
 ------------------------
 
 Lock, size, structure, crossings, design, equivalence, RTL comparison, LVS, placement, grid, power, bench, coverage, parasitics, electrical, slack, corners, macros and routing passed.
+Clocks, exceptions, constraints, SDC and the sum-rate goal passed as well, 24 checks in all, and the mutation check stands open at 24 of 30, as listed.
+The verdict was SIGNOFF FAIL on gate-level simulation, IR drop, DRC and levels.
+The levels check failed because the slice's whole run predates the change to ``dma_link.sv``, which the slice's bench reads, and it was not repeated.
 The slack check passed in both modes at every corner.
 
 The gate-level simulation failed in all 24 runs for one cause, at time 0:
@@ -36,6 +39,20 @@ The assertions are disabled only while the slice's registered reset is low, and 
 The same happens at the slice level with the top's RTL assertions around the slice's netlist.
 Both stand in ``signoff/pending``.
 The fix is to keep the assertions off until a reset has been seen, without adding logic to the netlists, and it was not made in this pass.
+
+The DRC deck, which ran on 281 of the die's 1,404 windows, failed in two rules that stock blocks do not break:
+
+::
+
+    fail rule/M4.W.3: 1974 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+         at (229.28, 236.16) in skb_top and 1971 more
+    fail rule/M6.W.2: 1023 of 'Max. vertical width of M6 : 640nm' at (249.48, 118.58) in skb_top and 1020 more
+
+The M6 markers lie at the supply grid's via stacks from M5 to M8 in the control column, whose M6 pads are as tall as the M8 strap above them.
+Their via arrays have to be limited to the M6 width, and the wider M8 straps of ``top-route-4`` can only add to these markers.
+The M4 markers lie along the control column's west edge near its north end, where the repeaters of slice 1 stand, and their cause was not found in this pass.
+Both stand in ``signoff/pending``.
+The deck took an hour on the top, so no second DRC run was made.
 
 The IR check failed at 3.13% on VDD, against the top's share of 2%:
 
@@ -55,12 +72,12 @@ Flat timing
 
 ``make flat-timing`` timed the routed top of ``top-route-3`` with the four routed slice netlists and their parasitics, at SS and FF in sessions of their own.
 
-=====  ==============  =============
-corner worst setup     worst hold
-=====  ==============  =============
-SS     +12.7 ps        +20.7 ps
-FF     +254.0 ps       +5.9 ps
-=====  ==============  =============
+======  ==============  =============
+corner  worst setup     worst hold
+======  ==============  =============
+SS      +12.7 ps        +20.7 ps
+FF      +254.0 ps       +5.9 ps
+======  ==============  =============
 
 Its first run failed at -544.6 ps on ``sum_data[135]``, because the port budgets were applied against an ideal clock while the launch came through the slice's own tree.
 The script now marks the tree as built before it reads the constraints, so the budgets stand against the mean arrival at every register of the block.

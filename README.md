@@ -27,7 +27,7 @@ The die is 535.68 x 250.56 um, or 134,220 um2.
 | static IR drop, top | at most 2% a rail | 1.86% VDD, 1.19% VSS | `top-route-4`, bedd566 |
 | bench coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage`, 40aec4f |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, gate-level simulation open | `slice-route-1`, 68eb617 |
-| top sign-off | SIGNOFF PASS | not passed: gate-level simulation and mutants open, IR drop 3.13% fixed afterwards to 1.86% (`top-route-4`, bedd566); see `runs/top_signoff.rst` | `top-route-3`, defdec1 |
+| top sign-off | SIGNOFF PASS | not passed: gate-level simulation, mutants and DRC (M4.W.3, M6.W.2) open, IR drop 3.13% fixed afterwards to 1.86% (`top-route-4`, bedd566); see `runs/top_signoff.rst` | `top-route-3`, defdec1 |
 
 `LANES` is 8, so the block gives one 64-byte sum every two cycles, as the size requirement allows (`runs/trial_synthesis.rst`).
 The cell estimates of the requirements are exceeded.
