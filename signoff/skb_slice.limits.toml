@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 105.84 x 221.4 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23500

@@ -70,3 +70,9 @@ load_ff = 5.0
 figure = "sum_rate"
 value = "bench_sum_beats * 16 / (bench_window_cycles * bench_lanes)"
 min = 0.99
+
+# Outline at RTL freeze: 535.68 x 250.56 um, the slices at 52% utilization
+# with plain channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 134500
