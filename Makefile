@@ -243,14 +243,17 @@ check-floorplan-routed: $(SLICE_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
 
 # FLAT TIMING
 # The top's routed netlist with the four slices' routed netlists and
-# parasitics, at the slow and the fast corner, each in a session of its own.
+# parasitics, at the slow and the fast corner in both modes, each in a
+# session of its own.
 FLAT := $(BUILD)/flat_timing
 
 .PHONY: flat-timing
 flat-timing: $(SLICE_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
 	@mkdir -p $(FLAT)
-	status=0; for corner in slow fast; do \
-	  env CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) TOP_LAYOUT=$(TOP_LAYOUT) SLICE_LAYOUT=$(SLICE_LAYOUT) \
-	    REPORT=$(FLAT)/$$corner sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$corner.log 2>&1 || status=1; \
-	  tail -n 7 $(FLAT)/$$corner.log; \
+	status=0; for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; rm -f $(FLAT)/$${mode}_$$corner.txt; \
+	  env MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) TOP_LAYOUT=$(TOP_LAYOUT) SLICE_LAYOUT=$(SLICE_LAYOUT) \
+	    REPORT=$(FLAT)/$${mode}_$$corner sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 \
+	    || status=1; \
+	  cat $(FLAT)/$${mode}_$$corner.txt 2>/dev/null || tail -n 5 $(FLAT)/$${mode}_$$corner.log; \
 	done; exit $$status
