@@ -198,24 +198,53 @@ $(PICTURES):
 	convert $< -resize 50% -colors 64 $@
 
 # HAND-OFF
-# The views that chip integration takes, from one build.
+# The views that chip integration takes, from the same build as sign-off.
+# The manifest names the run of each level, which make cannot know.
 HANDOFF := $(BUILD)/handoff
+SLICE_RUN ?= slice-route-1
+TOP_RUN ?= top-route-4
+MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(MODES),$(SLICE_LAYOUT)/boundary/skb_slice_$(mode).sdc $(TOP_LAYOUT)/boundary/skb_top_$(mode).sdc)
 
 .PHONY: handoff
-handoff: top-gds slice-gds slice-views $(CELLS)/dont_use.txt
+handoff: top-gds top-views slice-gds slice-views $(SLICE_SPEFS) $(TOP_SPEFS) $(HANDOFF_SDC) $(CELLS)/dont_use.txt
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/skb_top $(HANDOFF)/skb_slice $(HANDOFF)/constraints $(HANDOFF)/cells
-	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/skb_top/skb_top.gds
-	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/skb_top/skb_top.v
-	cp $(TOP_LAYOUT)/final.spef $(HANDOFF)/skb_top/skb_top.spef
-	cp $(TOP_LAYOUT)/final.def $(HANDOFF)/skb_top/skb_top.def
-	cp $(SLICE_LAYOUT)/final.gds $(HANDOFF)/skb_slice/skb_slice.gds
-	cp $(SLICE_LAYOUT)/final.v $(HANDOFF)/skb_slice/skb_slice.v
-	cp $(SLICE_LAYOUT)/final.spef $(HANDOFF)/skb_slice/skb_slice.spef
-	cp $(SLICE_VIEWS) $(HANDOFF)/skb_slice/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp scripts/cell_list.py $(CELLS)/dont_use.txt $(HANDOFF)/cells/
+	mkdir -p $(HANDOFF)/skb_top $(HANDOFF)/skb_slice $(HANDOFF)/cells
+	cp flow/handoff.rst $(HANDOFF)/README.rst
+	for level in skb_top skb_slice; do \
+	  layout=$(BUILD)/$$level/layout; \
+	  cp $$layout/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$layout/$$level.lef $(HANDOFF)/$$level/; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $$layout/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $$layout/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  cp $(foreach mode,$(MODES),$$layout/boundary/$${level}_$(mode).sdc) $(HANDOFF)/$$level/; \
+	  cp $$layout/chains.tsv $(HANDOFF)/$$level/$${level}_chains.tsv; \
+	done
+
+# The copies must stand alone, so no path of this machine may remain
+	if grep -n -E '/(opt|work|var|root)/' $(HANDOFF)/*/*.sdc; then \
+	  echo "hand-off constraints name paths of this machine"; exit 1; fi
+
+	cp scripts/cell_list.py scripts/check_cells.py $(CELLS)/dont_use.txt $(HANDOFF)/cells/
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' \
+	  --summary $(HANDOFF)/cells/check_slice.txt $(HANDOFF)/skb_slice/skb_slice.v
+	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram*' --macro skb_slice \
+	  --summary $(HANDOFF)/cells/check_top.txt $(HANDOFF)/skb_top/skb_top.v
+
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run skb_slice=$(SLICE_RUN) --run skb_top=$(TOP_RUN)
 	@echo "hand-off views in $(HANDOFF)"
+
+# SIZE BY UNIT
+# Cells and flops of each unit in the synthesized and the routed netlist
+.PHONY: unit-size
+unit-size:
+	python3 scripts/unit_size.py --synth $(SLICE)/synth.v --routed $(SLICE_LAYOUT)/final.v --split u_read \
+	  --macro 'fakeram.*'
+	python3 scripts/unit_size.py --synth $(TOP)/synth.v --routed $(TOP_LAYOUT)/final.v --split u_residency_control \
+	  --macro 'fakeram.*' --macro skb_slice
 
 # FULL SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each, the slice

@@ -1,68 +1,126 @@
 Integration notes
 =================
 
-The skip buffer is handed to chip integration as one hard block, ``skb_top``, with the four slices already placed inside it.
-The chip sees only the top's outline, pins, supply straps and timing.
-The slice's own views are handed over as well, for flat timing and for checks that look inside the block.
+The skip buffer is handed to chip integration as one hard block, ``skb_top``, 535.68 x 250.56 um, with its four compression slices already placed inside it.
+The chip sees the top's outline, pins, supply straps and timing model.
+The slice's views come along for flat timing and for checks that look inside the block.
 
-Hand-off views
---------------
+The figures below are from the routed top of run ``top-route-4`` (the supply grid of commit bedd566) and the routed slice of run ``slice-route-1``, whose views the top reads.
+Timing through the SRAMs rests on their typical-only views and is an estimate.
 
-``make handoff`` builds both levels from a clean checkout and collects the views in ``build/handoff``.
+Pins
+----
 
-===============================================  ===========================================================
-file                                             contents
-===============================================  ===========================================================
-``skb_top/skb_top.gds``                          routed top with the slices' layouts merged in
-``skb_top/skb_top.def``                          routed top, for abstracts and pin positions
-``skb_top/skb_top.v``                            scan-inserted routed netlist of the top, slices as cells
-``skb_top/skb_top.spef``                         parasitics of the top's own nets
-``skb_slice/skb_slice.gds``                      routed slice
-``skb_slice/skb_slice.lef``                      slice abstract
-``skb_slice/skb_slice_{slow,typical,fast}.lib``  slice timing views, one for each corner
-``skb_slice/skb_slice.v``                        scan-inserted routed netlist of the slice
-``skb_slice/skb_slice.spef``                     parasitics of the slice
-``constraints/``                                 SDC for each level and mode (``func``, ``shift``)
-``cells/``                                       the cell-list script and the don't-use list it wrote
-===============================================  ===========================================================
+Every signal pin is on the die edge.
+The exact positions are in ``skb_top.lef``.
 
-The SRAM macros (``fakeram_256x64``, ``fakeram_32x46``, ``fakeram7_256x32``) come from the ASAP7 platform and have no layout in the GDS.
-Their timing views are typical only, so every timing figure that passes through them is an estimate.
+=====  ====================================================  =========  =====  ===============================================================================================================================
+edge   interface                                             layers     pins   order
+=====  ====================================================  =========  =====  ===============================================================================================================================
+south  encoder in, decoder in, sum out                       M5         1,555  ascending bit order from west to east, the three 512-bit buses interleaved in 128-bit groups so that group k lies below slice k
+north  DMA link                                              M5 and M7  563    alternating layers, over the control column
+north  register port                                         M5 and M7  79     over the control column
+north  ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``        M5 and M7  4
+north  ``scan_en``, ``scan_in``, ``scan_out``                M5         201    the top's own 20 chains over the control column, each slice's 20 chains above that slice
+west   weight broadcast in (``wb_in_data``, ``wb_in_side``)  M4 and M6  528    alternating layers, spread along the whole edge
+east   weight broadcast out (``wb_out_*``)                   M4 and M6  528    as on the west edge
+=====  ====================================================  =========  =====  ===============================================================================================================================
 
-Pins and edges
---------------
-
-The encoder, decoder and sum buses are on the south edge in the NPU's bit order, interleaved in 128-bit groups so that the group of slice k lies below slice k.
-The DMA link, the register port, clocks, resets and scan are on the north edge.
-The weight broadcast bus enters on the west edge and leaves on the east edge, spread along the whole edge.
-Pins are on M5 on the south edge, on M5 and M7 on the north edge, and on M4 and M6 on the side edges.
-``doc/interface.rst``                            lists every port.
+``doc/interface.rst`` lists every port and its protocol.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is 943 ps in functional mode and ``reg_clk`` 5 ns, asynchronous to it. Both are 10 ns in scan shift.
-- The port budgets of the specification are measured against the mean clock arrival at the block's port registers, so the chip's clock must reach ``clk`` with the insertion delay that the top's timing view states.
-- ``rst_n`` and ``reg_rst_n`` are asynchronous and enter only their own synchronizers. Either may be asserted alone, with the outcome that the specification states for each.
-- The NPU's DMA must clear its credit counters and send nothing while ``dma_link_up`` is low, and it must discard every refetch request made before the link went down, including data that returns from memory afterwards.
+=============  ========  ============  ==========  =========================================
+port           domain    functional    scan shift  notes
+=============  ========  ============  ==========  =========================================
+``clk``        core      943 ps        10 ns       also clocks the four slices
+``reg_clk``    register  5 ns          10 ns       asynchronous to ``clk``
+``rst_n``      core      asynchronous              active low, into a two-stage synchronizer
+``reg_rst_n``  register  asynchronous              active low, into a two-stage synchronizer
+=============  ========  ============  ==========  =========================================
 
-Power
------
+Each reset may be asserted alone, at any time, and the other domain goes on.
 
-- The top's grid straps on M8 and M9. The block expects bumps on a 50 um pitch for each rail, each feeding the M9 straps under its pad.
-- The static IR budget of 3% is split into 2% for the top and 1% for a slice, so the chip's own grid must stay within its share before the block's pins.
-- A ``fakeram_256x64`` draws 3.5 mW and a top SRAM 1 mW, as the specification takes them.
+- ``rst_n`` alone resets the whole core domain: every register of the map, every tensor (all become ``FREE``), the DMA link and the slices.
+  While it is in effect, ``enc_ready``, ``dec_ready``, ``sum_valid``, ``dma_tx_valid``, ``dma_link_up`` and ``dma_rx_credit`` are low, and a register request waits unacknowledged until it ends.
+  ``dma_link_up`` rises two cycles after the synchronized reset is released.
+  The NPU's DMA must then clear its credit counters, send nothing while ``dma_link_up`` is low, and discard every request taken before the link went down, including data that returns from memory later.
+- ``reg_rst_n`` alone resets only the register side of the crossing.
+  ``reg_ack`` is low while it is in effect, the register contents are kept, and an access in flight must be repeated by the host.
+
+The reset pins are timed with a bound of one period of their own domain from the pin (943 ps and 5 ns) and no hold check.
+
+Port budgets
+------------
+
+Each interface's external delay is counted from the mean clock arrival at the block's registers, so the block keeps the rest of its clock period.
+In the hand-off constraints the mean is a named register clock pin (``-reference_pin``), the one nearest the mean at every corner.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+
+===================  ===========  =================  =====================================  =========================
+interface            clock        outside the block  the block's side                       ports
+===================  ===========  =================  =====================================  =========================
+encoder in           ``clk``      330 ps             613 ps                                 inputs and outputs
+decoder in, sum out  ``clk``      380 ps             563 ps                                 inputs and outputs
+DMA link             ``clk``      470 ps             473 ps                                 inputs and outputs
+weight broadcast     ``clk``      425 ps             518 ps                                 inputs west, outputs east
+register port        ``reg_clk``  2.5 ns             2.5 ns                                 inputs and outputs
+scan ports           own chain    300 ps             643 ps (``func``), 9.7 ns (``shift``)  inputs and outputs
+===================  ===========  =================  =====================================  =========================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks, and the constraints derate by 5% early and late.
+The minimum delay of every port is 0, so the chip must not deliver an input before the clock edge that launched it reaches the block.
+
+Supplies
+--------
+
+The block has one supply net ``VDD`` and one ground net ``VSS``, both as M9 pins over the whole height of the core (1.07 to 247.33 um).
+
+=====  ====  ======  =====  ==================================================================
+layer  rail  width   pitch  position
+=====  ====  ======  =====  ==================================================================
+M9     VDD   2.0 um  25 um  21 straps, centres at x = 19.83 + 25k um
+M9     VSS   2.0 um  25 um  22 straps, centres at x = 7.33 + 25k um
+M8     each  2.0 um  10 um  horizontal, 5 um apart in turn, centres from y = 3.58 to 243.58 um
+=====  ====  ======  =====  ==================================================================
+
+The M8 straps cross the slices at 10 um for each rail, with via stacks to every slice M5 strap, and the slice's own drop analysis is fed at those crossings.
+
+The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
+The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.
+The chip's own grid and bumps therefore have to hold the M9 straps of the block at the supply, and any drop before them comes out of the chip's share.
+The top's IR run of ``top-route-4`` gave 1.86% on VDD and 1.19% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run.
 
 Scan
 ----
 
-The block has 100 scan chains with their own ``scan_in`` and ``scan_out`` pins.
-Chains 0 to 18 are the top's ``clk`` chains, chain 19 is its ``reg_clk`` chain, and slice k's chain i is chain 20 + 20k + i.
-No chain holds more than 600 flops.
-``scan_en``                                      is held at 1 in shift mode, which is timed at 100 MHz.
+The block has 100 chains, each with its own ``scan_in`` and ``scan_out`` pin.
+Shift mode holds ``scan_en`` at 1 and shifts at 100 MHz on both clocks.
 
-Open items
-----------
+================  ===========  =====  ==============  =====================================================
+chains            clock        count  length (flops)  ports
+================  ===========  =====  ==============  =====================================================
+top, 0 to 18      ``clk``      19     584             ``scan_in[i]``, ``scan_out[i]``
+top, 19           ``reg_clk``  1      78              ``scan_in[19]``, ``scan_out[19]``
+slice k, chain i  ``clk``      80     523 or 524      ``scan_in[20 + 20k + i]``, ``scan_out[20 + 20k + i]``
+================  ===========  =====  ==============  =====================================================
 
-The block is not signed off.
-``signoff/pending``                              lists every open item with its figure, and ``README.md`` gives the measured results.
+The flops of ASAP7's scan cell have only an inverted output, so a chain may invert its data.
+The top's chains keep their polarity.
+In each slice, chains 0, 2, 5, 7, 10, 12, 15 and 17 hold 523 flops and invert, and the other twelve hold 524 and keep their polarity.
+``skb_top_chains.tsv`` and ``skb_slice_chains.tsv`` in the hand-off list every chain with its first and last flop.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff`` from the same build as ``make signoff``, and its ``README.rst`` describes each file.
+
+- ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes.
+- ``skb_slice``: the same views, and the boundary constraints of each mode that its timing models were written from.
+- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 0.9% of the slice and 8.1% of the top).
+- ``MANIFEST.tsv``: the sha256 of every file, with the commit and run it came from.
+
+The hand-off constraints are written out from the routed layout and name no file of the build machine.
+The SRAM macros have no layout in the GDS and a typical timing view only.
+The block is not signed off, and its open items stand in ``signoff/pending``.

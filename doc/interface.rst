@@ -100,7 +100,8 @@ For each channel c the sum is ``sat8(dec[c] + rshift(skip[c] * scale, shift))``,
 The sums leave in the order of the decoder beats.
 
 ``dec_ready`` is a register.
-The first decoder beat of a tensor waits while the tag is being written, spilled or refetched up to its first line.
+The first decoder beat of a tensor waits until the read of the previous tensor has ended, and while its tag is ``WRITING``, ``SPILLING``, ``REFETCHING`` (a prefetch) or ``READING``, or ``SPILLED`` while another tag's refetch is running.
+A first beat for a ``SPILLED`` tag starts its refetch, and the sums follow as the lines arrive.
 If the tag is free, the beats are taken, their sums use a skip value of 0, and ``ERR.free_tag`` is set.
 If the decoder's beat count differs from the stored one, ``ERR.beats`` is set.
 Extra beats then use a skip value of 0, and a tensor that ends early is freed at its ``dec_last``.
@@ -186,8 +187,9 @@ address         name     access  fields
 0x200 + 4t      TSTAT t  RO      [2:0] state, [29:16] beat count
 ==============  =======  ======  ==================================================================
 
-A write to ``TCFG t`` while tensor ``t`` is not ``FREE`` takes effect for its next use only for the layers.
-Its scale and shift are read when the decoder's first beat of the tensor is taken.
+The consumer layer of a tag is taken from ``TCFG`` when the encoder's first beat of the tensor is taken, and its scale and shift when the decoder's first beat is.
+A later write changes only the next use.
+A prefetch is due for a ``SPILLED`` tag when (consumer layer - ``LAYER`` current layer) mod 256 is at most the prefetch distance.
 
 State codes in ``TSTAT``: 0 ``FREE``, 1 ``WRITING``, 2 ``RESIDENT``, 3 ``SPILLING``, 4 ``SPILLED``, 5 ``REFETCHING``, 6 ``READING``.
 
@@ -218,6 +220,54 @@ Scan
 In shift mode ``scan_en`` is high and every chain shifts one bit a cycle of its clock, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains of the ``clk`` domain and of the ``reg_clk`` domain are separate.
 The flops of ASAP7's scan cell have only an inverted output, so a chain may invert its data; the chain list gives each chain's length and polarity.
+
+Requests that meet
+------------------
+
+Every change of a tensor's state passes one table port, one change a cycle, and the port reads the state again in the cycle it writes it.
+When two requests for one tag meet in a cycle, the port serves them in this order: decoder first beat, decoder end, ``WRITE_DONE``, encoder first beat, encoder end, eviction claim, prefetch start, refetch end.
+The table gives the outcome of each case that a port can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - decoder first beat and eviction claim of the same ``RESIDENT`` tag, same cycle
+     - The decoder wins and the tag becomes ``READING``. The claim finds it no longer ``RESIDENT``, nothing is spilled, and the search starts over.
+   * - decoder first beat for a tag that is ``SPILLING``
+     - The beat waits. ``WRITE_DONE`` makes the tag ``SPILLED``, and the decoder then starts a demand refetch, no earlier than the next cycle.
+   * - decoder first beat for a tag under prefetch (``REFETCHING``)
+     - The beat waits until the prefetch ends. The tag is then read as ``RESIDENT``, or, if the prefetch gave up, refetched on demand.
+   * - decoder waiting for a ``SPILLED`` tag, and a prefetch due for another tag
+     - No prefetch starts while the decoder waits for a ``SPILLED`` tag. The demand refetch goes first.
+   * - refetch of a tag and eviction of the same tag
+     - They cannot overlap. A claim takes only a ``RESIDENT`` tag, and a refetch starts only from ``SPILLED``. A tag that is being read is never a victim.
+   * - demand refetch short of segments
+     - It may claim any ``RESIDENT`` tag. A prefetch never evicts.
+   * - decoder end and encoder first beat of the same tag, same cycle
+     - The decoder end frees the tag, and the encoder's beat is taken in a later cycle.
+   * - encoder first beat on a tag that is not ``FREE``
+     - The beat waits with ``enc_ready`` low until the tag is ``FREE``.
+   * - ``TCFG t`` write and a running tensor ``t``
+     - A write completed (``reg_ack`` high) before the first beat of a use is offered is used for it, and one started after that beat has been taken only for the next use. In between, the order is free.
+   * - ``LAYER`` write and the prefetch search
+     - The next search uses the new value. A prefetch already started is not stopped.
+   * - ``ERR`` write of a 1 and a new error of the same bit, same cycle
+     - The bit stays set.
+   * - register access while ``rst_n`` is in effect
+     - It waits unacknowledged and is performed once the reset has ended. A write reaches the registers after their reset.
+   * - ``rst_n`` taking effect after ``reg_ack`` has risen and before ``reg_req`` falls
+     - ``reg_ack`` falls early. If ``reg_req`` is still high when the reset ends, the access is performed again and acknowledged again.
+   * - register access in flight when ``reg_rst_n`` is asserted
+     - The access may or may not take effect, and the host must repeat it. The next request is taken once the old acknowledge has fallen in the ``reg_clk`` domain.
+   * - ``rst_n`` in mid-transfer on the DMA link
+     - The block forgets every outstanding spill and fetch, and every tag becomes ``FREE``. While ``dma_link_up`` is low no flit is sent and inbound flits are ignored without a credit. After link-up, a ``LINE_DATA``, ``HDR_DATA`` or ``WRITE_DONE`` that matches no request of the block is dropped, its credit returned and ``ERR.dma`` set.
+   * - inbound flit without a credit
+     - It finds no room and is dropped without a credit, and ``ERR.dma`` is set.
+   * - inbound flit of the reserved kind 3
+     - It is dropped, its credit returned and ``ERR.dma`` set.
 
 Slice ports
 -----------

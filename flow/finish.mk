@@ -59,13 +59,24 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.gds.sha
 # every arc of the view.
 VIEW_SDC_DIR := $(SLICE_LAYOUT)/views
 VIEW_SDC := $(VIEW_SDC_DIR)/$(notdir $(SLICE_SDC))
+TOP_VIEW_SDC_DIR := $(TOP_LAYOUT)/views
+TOP_VIEW_SDC := $(TOP_VIEW_SDC_DIR)/$(notdir $(TOP_SDC))
 
-$(VIEW_SDC): $(SLICE_SDC) constraints/skb_slice.sdc
+define view_sdc
 	@mkdir -p $(@D)
-	for file in $^; do \
-	  { echo "# Written by flow/finish.mk from $$file without set_driving_cell"; \
-	    grep -v '^ *set_driving_cell' $$file; } > $(@D)/$$(basename $$file); \
-	done
+	{ echo "# Written by flow/finish.mk from $< without set_driving_cell"; \
+	  grep -v '^ *set_driving_cell' $<; } > $@
+endef
+
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	$(view_sdc)
+
+$(TOP_VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	$(view_sdc)
+
+# A mode's file sources the shared one beside it
+$(foreach mode,func shift,$(VIEW_SDC_DIR)/skb_slice_$(mode).sdc): $(VIEW_SDC_DIR)/skb_slice.sdc
+$(foreach mode,func shift,$(TOP_VIEW_SDC_DIR)/skb_top_$(mode).sdc): $(TOP_VIEW_SDC_DIR)/skb_top.sdc
 
 $(SLICE_LAYOUT)/skb_slice.lef.sha: flow/skb_slice/abstract.tcl $(SLICE_LAYOUT)/final.odb $(SLICE_ROUTE_INPUTS) FORCE
 	$(call stamp,)
@@ -82,6 +93,53 @@ $(SLICE_LAYOUT)/skb_slice_%.lib.sha: flow/skb_slice/liberty.tcl $(SLICE_LAYOUT)/
 $(SLICE_LAYOUT)/skb_slice_%.lib: $(SLICE_LAYOUT)/skb_slice_%.lib.sha
 	$(call run_layout,skb_slice,$(VIEW_SDC),flow/skb_slice/liberty.tcl,liberty_$*,VIEW_CORNER=$*)
 
+# TOP VIEWS
+$(TOP_LAYOUT)/skb_top.lef.sha: flow/skb_top/abstract.tcl $(TOP_LAYOUT)/final.odb $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,)
+
+$(TOP_LAYOUT)/skb_top.lef: $(TOP_LAYOUT)/skb_top.lef.sha
+	$(call run_layout,skb_top,$(TOP_SDC),flow/skb_top/abstract.tcl,abstract)
+
+$(TOP_LAYOUT)/skb_top_%.lib.sha: flow/skb_top/liberty.tcl $(TOP_LAYOUT)/final.odb $(TOP_VIEW_SDC) \
+    $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$*)
+
+.SECONDARY: $(foreach corner,slow typical fast,$(TOP_LAYOUT)/skb_top_$(corner).lib.sha)
+
+$(TOP_LAYOUT)/skb_top_%.lib: $(TOP_LAYOUT)/skb_top_%.lib.sha
+	$(call run_layout,skb_top,$(TOP_VIEW_SDC),flow/skb_top/liberty.tcl,liberty_$*,VIEW_CORNER=$*)
+
+# PARASITICS AT EACH CORNER
+VIEW_CORNERS := slow typical fast
+SLICE_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_LAYOUT)/final_$(corner).spef)
+TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_LAYOUT)/final_$(corner).spef)
+
+$(SLICE_LAYOUT)/spef.sha: flow/common/extract.tcl $(SLICE_LAYOUT)/final.odb $(SLICE_ROUTE_INPUTS) FORCE
+	$(call stamp,$(VIEW_CORNERS))
+
+$(SLICE_SPEFS) &: $(SLICE_LAYOUT)/spef.sha
+	$(call run_layout,skb_slice,$(SLICE_SDC),flow/common/extract.tcl,extract,EXTRACT_CORNERS='$(VIEW_CORNERS)')
+
+$(TOP_LAYOUT)/spef.sha: flow/common/extract.tcl $(TOP_LAYOUT)/final.odb $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(VIEW_CORNERS))
+
+$(TOP_SPEFS) &: $(TOP_LAYOUT)/spef.sha
+	$(call run_layout,skb_top,$(TOP_SDC),flow/common/extract.tcl,extract,EXTRACT_CORNERS='$(VIEW_CORNERS)')
+
+# BOUNDARY CONSTRAINTS
+# Each mode's constraints evaluated on the routed layout and written out,
+# so that the copy handed over sources nothing. The slice's are the ones
+# its views are written from, without set_driving_cell.
+$(SLICE_LAYOUT)/boundary/skb_slice_%.sdc: flow/common/boundary_sdc.tcl $(SLICE_SPEFS) \
+    $(VIEW_SDC_DIR)/skb_slice_%.sdc $(SLICE_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	$(call run_layout,skb_slice,$(VIEW_SDC_DIR)/skb_slice_$*.sdc,flow/common/boundary_sdc.tcl,boundary_$*,BOUNDARY_SDC=$@)
+
+$(TOP_LAYOUT)/boundary/skb_top_%.sdc: flow/common/boundary_sdc.tcl $(TOP_SPEFS) constraints/skb_top_%.sdc \
+    constraints/skb_top.sdc $(TOP_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	$(call run_layout,skb_top,constraints/skb_top_$*.sdc,flow/common/boundary_sdc.tcl,boundary_$*,BOUNDARY_SDC=$@)
+
 # PICTURES
 $(SLICE_LAYOUT)/final.png: flow/common/image.tcl $(SLICE_LAYOUT)/final.odb
 	$(call picture,$(SLICE_LAYOUT),$(SLICE_LAYOUT)/final.def,$(SLICE_LEFS),M3 M4)
@@ -91,7 +149,7 @@ $(TOP_LAYOUT)/final.png: flow/common/image.tcl $(TOP_LAYOUT)/final.odb
 
 # TARGETS
 .PHONY: slice-cts slice-groute slice-route slice-final slice-gds slice-views slice-routed-picture \
-  top-cts top-groute top-route top-final top-gds top-routed-picture
+  top-cts top-groute top-route top-final top-gds top-views top-routed-picture
 
 slice-cts: $(SLICE_LAYOUT)/7_cts.odb
 slice-groute: $(SLICE_LAYOUT)/8_groute.odb
@@ -105,4 +163,5 @@ top-groute: $(TOP_LAYOUT)/8_groute.odb
 top-route: $(TOP_LAYOUT)/9_route.odb
 top-final: $(TOP_LAYOUT)/final.odb
 top-gds: $(TOP_LAYOUT)/final.gds
+top-views: $(TOP_VIEWS)
 top-routed-picture: $(TOP_LAYOUT)/final.png

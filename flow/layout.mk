@@ -9,6 +9,7 @@ TOP_SDC ?= constraints/skb_top_func.sdc
 SLICE_LAYOUT ?= $(BUILD)/skb_slice/layout
 TOP_LAYOUT := $(BUILD)/skb_top/layout
 SLICE_VIEWS := $(SLICE_LAYOUT)/skb_slice.lef $(foreach corner,slow typical fast,$(SLICE_LAYOUT)/skb_slice_$(corner).lib)
+TOP_VIEWS := $(TOP_LAYOUT)/skb_top.lef $(foreach corner,slow typical fast,$(TOP_LAYOUT)/skb_top_$(corner).lib)
 LAYOUT_LIBRARY := $(foreach file,setup checks pins scan_stitch clock reports,flow/common/$(file).tcl)
 TOP_LEFS := $(SLICE_LAYOUT)/skb_slice.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -55,7 +55,8 @@ Everything that names the four design tools is in `tools/`.
 | `make slice-gds slice-views` | routed slice, its GDS, LEF and Liberty views |
 | `make top-gds` | routed top and its GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, with a manifest |
+| `make unit-size` | cells and flops of each unit, synthesized and routed |
 | `make model` | the Murphi models of the residency protocol (outside CI) |
 
 `build/` holds every result and is not part of the repository.
