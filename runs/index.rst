@@ -111,3 +111,23 @@ A dash means that the stage does not give the figure.
      - 0 (router)
      - -
      - ``top_signoff.rst``
+   * - slice-route-2
+     - skb_slice
+     - routed, chains stitched again by clock leaf, views, slack and electrical checks
+     - +40.5
+     - 0
+     - +8.4
+     - 1 over adjusted capacity, 0 short
+     - 0 (router)
+     - -
+     - ``hold_repair.rst``
+   * - top-route-5
+     - skb_top
+     - routed with slice-route-2, chains by clock leaf, west column at the mean, slack and electrical checks
+     - +22.9
+     - 0
+     - +7.4
+     - 1,678 over adjusted capacity, 0 short
+     - 0 (router)
+     - -
+     - ``hold_repair.rst``

@@ -166,3 +166,124 @@ proc layout::attach_macro_clocks {detached buffer_master levels} {
     incr index
   }
 }
+
+# COLUMNS AT THE MEAN
+
+proc layout::register_clock_pins {clock pattern} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match $::scan_flop_pattern [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc layout::mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock tree cells whose every register matches the pattern
+proc layout::pure_branches {all pattern} {
+  set pure [dict create]
+  set mixed [dict create]
+  foreach pin $all {
+    set inside [string match $pattern [get_full_name [get_cells -of_objects $pin]]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver_or_null $net]
+      if {$driver eq "NULL" || ![is_repeater $driver]} {
+        break
+      }
+      if {$inside} {
+        dict set pure [$driver getName] $driver
+      } else {
+        dict set mixed [$driver getName] 1
+      }
+      set net [[repeater_input $driver] getNet]
+    }
+  }
+  foreach name [dict keys $mixed] {
+    dict unset pure $name
+  }
+  return $pure
+}
+
+proc layout::net_driver_or_null {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The tree builder balances a far column's branch with buffers that only
+# add delay, and on the estimated wires it leaves the column later than the
+# mean, which costs hold buffers on every input of the column and, through
+# them, setup. Such buffers (one load, a buffer or inverter above them,
+# every register below them in the column) are taken out while the column stays later than
+# the mean by over half of the buffer's delay, at the fast corner.
+proc layout::bring_to_mean {clock patterns} {
+  set all [register_clock_pins $clock *]
+  foreach pattern $patterns {
+    set column [register_clock_pins $clock $pattern]
+    if {[llength $column] == 0} {
+      error "clock: no register matches $pattern"
+    }
+    set removed 0
+    while 1 {
+      estimate_parasitics -placement
+      set mean [mean_early_arrival $all]
+      set gap [expr {[mean_early_arrival $column] - $mean}]
+      set best NULL
+      set best_length 0
+      dict for {name buffer} [pure_branches $all $pattern] {
+        set output [[repeater_output $buffer] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        set above [net_driver_or_null [[repeater_input $buffer] getNet]]
+        if {[llength $loads] != 1 || $above eq "NULL" || ![is_repeater $above]
+            || ![string match BUF* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        lassign [$buffer getLocation] x y
+        lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+        set length [expr {abs($x - $load_x) + abs($y - $load_y)}]
+        if {$best eq "NULL" || $length < $best_length} {
+          set best $buffer
+          set best_length $length
+          set best_load [lindex $loads 0]
+        }
+      }
+      if {$best eq "NULL"} {
+        break
+      }
+      set name [$best getName]
+      set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+      if {$gap <= $delay / 2} {
+        break
+      }
+      set input_net [[repeater_input $best] getNet]
+      set output_net [[repeater_output $best] getNet]
+      $best_load disconnect
+      odb::dbInst_destroy $best
+      odb::dbNet_destroy $output_net
+      $best_load connect $input_net
+      incr removed
+      puts [format "clock: %s (%.1f ps) taken out, %s was %.1f ps after the mean" $name $delay $pattern $gap]
+    }
+    estimate_parasitics -placement
+    puts [format "clock: %s %.1f ps from the mean after %d buffers taken out" $pattern \
+            [expr {[mean_early_arrival $column] - [mean_early_arrival $all]}] $removed]
+  }
+}

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
 layout::open_stage 6_place 1 $repair_corners
 
 # Delay cells are kept for hold repair, as in placement
@@ -12,12 +13,21 @@ clock_tree_synthesis -max_skew $clock_max_skew
 layout::attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
 report_cts -out_file $layout::reports/cts.rpt
 
+# SCAN CHAINS BY CLOCK LEAF
+layout::restitch_by_clock_leaf $layout::results/chains.tsv
+
 # PORT BUDGETS
 set ::clock_tree_built 1
 estimate_parasitics -placement
 layout::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists clock_mean_columns]} {
+  layout::bring_to_mean clk $clock_mean_columns
+  layout::read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 layout::report_stage 7_tree $repair_corners
 
 # SETUP REPAIR

@@ -310,3 +310,229 @@ proc layout::buffer_scan_enable {enable_pins} {
   }
   puts "scan: scan_en tree of $level levels, [llength $tree_nets] buffers"
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+
+# The cells of the clock tree above a flop, from the root down, through
+# buffers, inverters and clock gates
+proc layout::clock_branch {inst} {
+  set branch {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $branch] < 64} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set branch [linsert $branch 0 [$cell getName]]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net NULL
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return $branch
+}
+
+# Flops of one leaf in a path that always takes the nearest one next
+proc layout::nearest_path {placed x y} {
+  set order {}
+  while {[llength $placed] > 0} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $placed]} {incr i} {
+      lassign [lindex $placed $i] inst flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $placed $best] inst x y
+    lappend order $inst
+    set placed [lreplace $placed $best $best]
+  }
+  return $order
+}
+
+proc layout::port_center {port_name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net behind an input port's buffers that reaches the first scan input
+proc layout::port_load_net {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "$port_name reaches [llength $loads] pins at [$net getName]"
+    }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $net
+    }
+    set output NULL
+    foreach iterm [[$load getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "$port_name ends at [[$load getInst] getName]"
+    }
+    set net [$output getNet]
+  }
+}
+
+# Once the tree stands, each chain is stitched again in the order of the
+# tree: the flops of one leaf in a row, and leaves under one branch next to
+# each other. A link between flops of one leaf sees no skew and a link
+# between neighbouring leaves only the last branches', where one between
+# far leaves carried the derates of both whole branches and got hold
+# buffers. Each chain keeps its flops, its last flop and its ports, and so
+# its length and polarity, so the placement's netlist still shifts as the
+# list says. The chain list is written again in the new order, and the
+# flops of each chain are taken from it, so the stage can run again on the
+# same placement.
+proc layout::restitch_by_clock_leaf {list_file} {
+  set block [ord::get_db_block]
+  set file [open $list_file]
+  set rows [lrange [split [string trim [read $file]] \n] 1 end]
+  close $file
+  set order_file [file rootname $list_file].order
+  set file [open $order_file]
+  set members [dict create]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] chain position name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "chain $chain: no flop $name"
+    }
+    dict lappend members $chain $inst
+  }
+  close $file
+
+  set table [list [join {chain clock length polarity scan_in scan_out first last} \t]]
+  set order_lines {}
+  set leaf_links 0
+  set links 0
+  set old_nets {}
+  foreach row $rows {
+    lassign [split $row \t] chain clock length polarity scan_in scan_out
+    set old [dict get $members $chain]
+    if {[llength $old] != $length} {
+      error "chain $chain: $length flops listed, [llength $old] in the order"
+    }
+    set in_net [port_load_net $scan_in]
+    set last [lindex $old end]
+
+    # Leaves in the order of the tree
+    set leaves [dict create]
+    foreach inst $old {
+      set key [join [clock_branch $inst] \x01]
+      if {$inst eq $last} {
+        set last_key $key
+      } else {
+        dict lappend leaves $key [list $inst {*}[inst_center $inst]]
+      }
+    }
+    set keys [lsort [dict keys $leaves]]
+
+    # The last flop stays last, because the path to the scan output can
+    # share cells with logic. The order runs towards its leaf, which goes
+    # last.
+    set at [lsearch -exact $keys $last_key]
+    if {$at >= 0 && $at < [llength $keys] / 2} {
+      set keys [lreverse $keys]
+      set at [lsearch -exact $keys $last_key]
+    }
+    if {$at >= 0} {
+      set keys [linsert [lreplace $keys $at $at] end $last_key]
+    }
+    lassign [port_center $scan_in] x y
+    set order {}
+    foreach key $keys {
+      set part [nearest_path [dict get $leaves $key] $x $y]
+      lappend order {*}$part
+      lassign [inst_center [lindex $part end]] x y
+    }
+    lappend order $last
+
+    # Stitching
+    foreach inst $old {
+      set iterm [$inst findITerm SI]
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+    }
+    set previous $in_net
+    set previous_leaf ""
+    set position 0
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set leaf [lindex [clock_branch $inst] end]
+      if {$position > 0} {
+        incr links
+        if {$leaf eq $previous_leaf} {
+          incr leaf_links
+        }
+      }
+      set previous_leaf $leaf
+      set previous [output_net $inst QN]
+      lappend order_lines "$chain\t$position\t[$inst getName]"
+      incr position
+    }
+    lappend table [join [list $chain $clock $length $polarity $scan_in $scan_out \
+                           [[lindex $order 0] getName] [[lindex $order end] getName]] \t]
+  }
+  foreach {name lines} [list $list_file $table $order_file $order_lines] {
+    set file [open $name w]
+    puts $file [join $lines \n]
+    close $file
+  }
+
+  # Buffers that served only the old links
+  set removed 0
+  set nets [lsort -unique $old_nets]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "scan: chains stitched again by clock leaf, $leaf_links of $links links within one leaf,\
+        $removed buffers of old links taken out"
+}

@@ -24,6 +24,18 @@ layout::time_extracted 10_extracted
 layout::report_stage 10_extracted $repair_corners
 
 # SURPLUS HOLD CELLS
+# Hold repair can size a port's own buffer to a delay cell, and taking that
+# out would leave the port on logic
+proc layout::at_port {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each end that misses the setup margin at the slow corner loses delay
 # cells of its path, the slowest first, as long as its hold slack at the
 # fast corner stays above the hold margin and a guard for the new wire. A
@@ -45,7 +57,7 @@ proc layout::surplus_hold_cells {setup_margin hold_margin guard} {
     foreach point [get_property $hold points] {
       set pin [get_property $point pin]
       set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq "" || ![string match HB* [get_property $inst ref_name]]} {
+      if {$inst eq "" || ![string match HB* [get_property $inst ref_name]] || [at_port $inst]} {
         continue
       }
       if {[get_property $pin direction] eq "input"} {

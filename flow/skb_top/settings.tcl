@@ -79,6 +79,7 @@ set clock_macro_pin clk
 set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
+set clock_mean_columns [list $west_stage_pattern $east_stage_pattern]
 set setup_margin 0
 # Hold is repaired once more on extracted wires in the ECO stage, so this
 # margin only has to cover what routing changes. At 15 ps the estimated
