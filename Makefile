@@ -161,6 +161,7 @@ ci-model:
 ci-unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_arithmetic.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_queue_overflow.sh
 
 ci-bench:
 	signoff run signoff/skb_top.toml --only lock,design,bench,coverage$(CI_MUTANTS) -j 4 --out $(BUILD)/signoff/skb_top.ci

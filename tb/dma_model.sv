@@ -18,7 +18,8 @@ module dma_model
   output logic [1:0]   rx_slice,
   output logic [13:0]  rx_line,
   output logic [255:0] rx_data,
-  input  logic         rx_credit
+  input  logic         rx_credit,
+  input  logic         reset_done      // the block's outputs have been reset
 );
 
   // SETTINGS
@@ -415,11 +416,11 @@ module dma_model
     rx_valid = 0;
     tx_credit = 0;
 
-    // link down
-    if (link_up !== 1'b1) begin
-      if (tx_valid === 1'b1)
+    // link down, or not yet reset
+    if (link_up !== 1'b1 || !reset_done) begin
+      if (reset_done && tx_valid === 1'b1)
         bench_error("dma_tx_valid while dma_link_up is low");
-      if (rx_credit === 1'b1)
+      if (reset_done && rx_credit === 1'b1)
         bench_error("dma_rx_credit while dma_link_up is low");
       if (link_seen && stale_after_reset) begin
         keep_stale_lines();

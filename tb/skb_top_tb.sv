@@ -63,6 +63,7 @@ module skb_top_tb;
   logic [511:0] wb_out_data;
   logic [15:0] wb_out_side;
   logic core_reset_recent;
+  bit core_reset_done = 0;                      // rst_n has held the outputs low once
 
   skb_top dut (
     .clk           (clk),
@@ -129,7 +130,8 @@ module skb_top_tb;
     .rx_slice  (dma_rx_slice),
     .rx_line   (dma_rx_line),
     .rx_data   (dma_rx_data),
-    .rx_credit (dma_rx_credit)
+    .rx_credit (dma_rx_credit),
+    .reset_done (core_reset_done)
   );
 
   register_host host (
@@ -235,6 +237,7 @@ module skb_top_tb;
     end
 
     if (rst_n !== 1'b1 && core_reset_age > RESET_LATENCY) begin
+      core_reset_done = 1;
       if (enc_ready !== 1'b0)
         bench_error("enc_ready not low during rst_n");
       if (dec_ready !== 1'b0)
@@ -439,7 +442,7 @@ module skb_top_tb;
         bench_error("sum_data changed before the sum was taken");
     end
 
-    if (sum_valid === 1'b1 && ready) begin
+    if (sum_valid === 1'b1 && ready && core_reset_done) begin
       last_progress = cycle;
       if (expected_data.size() == 0) begin
         bench_error("sum offered with no decoder beat to match it");

@@ -128,6 +128,23 @@ module data_queue #(
   end
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (count == COUNT_BITS'(DEPTH)) && !pop));
+`ifndef SYNTHESIS
+  // A gate-level run starts every register at random, so the reset path
+  // can show up to three low edges before the real reset. The checks
+  // start once rst_n has been low at four edges.
+  bit [2:0] reset_edges = '0;
+  bit       reset_seen;
+
+  assign reset_seen = reset_edges[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(push && (count == COUNT_BITS'(DEPTH)) && !pop));
+`endif
 
 endmodule

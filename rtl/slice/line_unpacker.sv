@@ -458,28 +458,44 @@ module line_unpacker #(
     return counts;
   endfunction
 
-  newest_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A gate-level run starts every register at random, so the reset path
+  // can show up to three low edges before the real reset. The checks
+  // start once rst_n has been low at four edges.
+  bit [2:0] reset_edges = '0;
+  bit       reset_seen;
+
+  assign reset_seen = reset_edges[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  newest_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     real_lines != 2'd0 |-> newest_ones == byte_counts(window[real_lines - 2'd1]));
 
-  full_window_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  full_window_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     advance_window |-> window_count == 2'd3);
 
-  buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     buffer_push |-> (buffer_count != COUNT_BITS'(BUFFER_LINES)) || buffer_pop);
 
-  window_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     own_lines <= real_lines && real_lines <= window_count);
 
-  step_on_own_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  step_on_own_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     step |-> own_lines != 2'd0);
 
-  held_while_closing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  held_while_closing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hold |-> !fill_line && !fill_pad && window_load == 3'b000);
 
-  nothing_after_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  nothing_after_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fill_line && !close && !incoming_next |-> !sealed);
 
-  one_tensor_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_tensor_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     incoming_valid |-> incoming_tag[2:1] != window_epoch + 2'd2);
+`endif
 
 endmodule

@@ -209,13 +209,29 @@ module read_sequencer #(
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A gate-level run starts every register at random, so the reset path
+  // can show up to three low edges before the real reset. The checks
+  // start once rst_n has been low at four edges.
+  bit [2:0] reset_edges = '0;
+  bit       reset_seen;
+
+  assign reset_seen = reset_edges[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(arrived_valid && queue_filled == 2'b11));
 
-  read_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rd_data_valid == issued[1]);
 
-  taken_line_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  taken_line_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     line_taken |-> outside != '0);
+`endif
 
 endmodule

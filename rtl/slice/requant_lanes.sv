@@ -75,9 +75,25 @@ module requant_lanes #(
       held_last <= last;
     end
 
+`ifndef SYNTHESIS
+    // A gate-level run starts every register at random, so the reset path
+    // can show up to three low edges before the real reset. The checks
+    // start once rst_n has been low at four edges.
+    bit [2:0] reset_edges = '0;
+    bit       reset_seen;
+
+    assign reset_seen = reset_edges[2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n && !reset_seen) begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end
+
     // The unpacker leaves a free cycle after every group.
-    group_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    group_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       advance && group_valid |-> !pass_flag);
+`endif
 
     assign lane_valid = pass_flag | group_valid;
     assign lane_last = pass_flag & held_last;

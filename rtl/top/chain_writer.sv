@@ -193,11 +193,27 @@ module chain_writer (
     assign entry_pending[k] = write_valid[k];
     assign link_pending[k] = pending;
 
+`ifndef SYNTHESIS
+    // A gate-level run starts every register at random, so the reset path
+    // can show up to three low edges before the real reset. The checks
+    // start once rst_n has been low at four edges.
+    bit [2:0] reset_edges = '0;
+    bit       reset_seen;
+
+    assign reset_seen = reset_edges[2];
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n && !reset_seen) begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(second_valid && !written_now && new_write));
       end
     end
+`endif
 
     // CHAIN HEAD AND HEAD SPILLS
     always_ff @(posedge clk) begin

@@ -112,11 +112,27 @@ module dma_link (
   assign send_spill = |sp_rd_valid;
   assign {spill_tag, spill_slice, spill_line} = spill_entry[spill_read];
 
+`ifndef SYNTHESIS
+  // A gate-level run starts every register at random, so the reset path
+  // can show up to three low edges before the real reset. The checks
+  // start once rst_n has been low at four edges.
+  bit [2:0] reset_edges = '0;
+  bit       reset_seen;
+
+  assign reset_seen = reset_edges[2];
+
   always_ff @(posedge clk) begin
-    if (rst_n && send_spill) begin
+    if (!rst_n && !reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && send_spill) begin
       assert ((spill_count != 3'd0) && (sp_rd_valid == (4'd1 << spill_slice)));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (accept_spill) begin

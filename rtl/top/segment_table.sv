@@ -113,15 +113,31 @@ module segment_table #(
     assign alloc_id[6*k +: 6] = lowest;
     assign free_count[7*k +: 7] = count;
 
+`ifndef SYNTHESIS
+    // A gate-level run starts every register at random, so the reset path
+    // can show up to three low edges before the real reset. The checks
+    // start once rst_n has been low at four edges.
+    bit [2:0] reset_edges = '0;
+    bit       reset_seen;
+
+    assign reset_seen = reset_edges[2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n && !reset_seen) begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end
+
     // A segment is freed only while it is held
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert ((returned & free_map) == '0);
         assert ((count != 7'd0) == any);
         assert (!(rfree_valid[k] && spill_free_valid && spill_free_slice == 2'(k)
                   && rfree_id[6*k +: 6] == spill_free_id));
       end
     end
+`endif
   end
 
 endmodule
