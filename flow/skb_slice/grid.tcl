@@ -24,5 +24,38 @@ define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -hal
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# SRAM PIN VIAS
+# pdngen gives each via onto an SRAM supply pin an M4 pad of the pin's full
+# height, 96 nm, which is an even multiple of the M4 width. The SRAMs have
+# no layout of their own, so in the top's GDS these pads stand alone and
+# break M4.W.3. Such vias are replaced by one cut with a minimum-width pad.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set pin_via [odb::dbVia_create $block via4_5_sram_pin]
+odb::dbBox_create $pin_via $m4 -108 -12 108 12
+odb::dbBox_create $pin_via [$tech findLayer V4] -108 -12 108 12
+odb::dbBox_create $pin_via [$tech findLayer M5] -108 -23 108 23
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set pad [lsearch -inline -index 0 [lmap shape [$via getBoxes] {list [[$shape getTechLayer] getName] [$shape getDY]}] M4]
+      if {$pad eq "" || [lindex $pad 1] % (2 * [$m4 getWidth]) != 0} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire $pin_via $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr replaced
+    }
+  }
+}
+puts "grid: $replaced vias onto SRAM pins reduced to one cut"
 layout::check_supplies -floorplanning
 layout::save_stage 4_grid

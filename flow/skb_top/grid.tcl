@@ -24,13 +24,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Wider cut pitches than the defaults, whose via arrays break the spacing
-# rules of V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# rules of V6 and V8. An M6 shape may be at most 640 nm tall, and one via
+# array under a 2 um M8 strap would give it the strap's height, so every
+# row of cuts gets an M6 pad of its own. These pads are wider than a
+# minimum wire and need 72 nm between them, hence rows at 0.128 um. M7
+# stays whole, because the 2 um M8 takes no single cut from below, and its
+# V7 array is held to 13 rows so that each V7 sits on a V6 row and has M7
+# beyond it at both ends.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
 define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
 
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells [list $descriptor_master $segment_master] -voltage_domains CORE \
@@ -42,7 +48,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # so the SRAMs get M5 straps of their own at a finer pitch, stacked to M8
 add_pdn_stripe -grid sram -layer M5 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] \
   -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
 
 pdngen
 layout::check_supplies -floorplanning

@@ -80,7 +80,10 @@ set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
 set clock_mean_columns [list $west_stage_pattern $east_stage_pattern]
-set setup_margin 0
+# Extraction read the routed top up to 40 ps worse than global routing, and
+# the ECO stage cannot take hold cells out of a path whose hold is tight,
+# so the repairs before routing keep 10 ps in hand
+set setup_margin 10
 # Hold is repaired once more on extracted wires in the ECO stage, so this
 # margin only has to cover what routing changes. At 15 ps the estimated
 # wires, which put the west column's clock later than extraction does,
