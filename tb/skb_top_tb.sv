@@ -889,6 +889,46 @@ module skb_top_tb;
     check_quiet("group rates");
   endtask
 
+  // The store is held by a read of a tensor dense in one slice, so that the writer of a second such
+  // tensor runs out of segments there and spills its own head. Gives enc_ready from the writer's first
+  // beat to its last.
+  task automatic write_beside_held_read(int slice, int held_beats, int writer_beats, output string trace);
+    Tensor held;
+    Tensor tensor;
+    ReadJob job;
+    int zero_percent[4] = '{100, 100, 100, 100};
+    int spills_before;
+
+    zero_percent[slice] = 0;
+    held = make_sliced_tensor(7, held_beats, zero_percent);
+    tensor = make_sliced_tensor(8, writer_beats, zero_percent);
+    write_tensor(held);
+    job = read_tensor(held);
+    while (job.sums_taken < 10)
+      @(posedge clk);
+    sum_pause = 1;
+    wait_cycles(40);
+
+    spills_before = dma.spills_started[8];
+    write_tensor(tensor);
+    while (tensor.accepted == 0)
+      @(posedge clk);
+    trace = "";
+    while (tensor.accepted < tensor.beat_count()) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      trace = {trace, enc_ready === 1'b1 ? "1" : "0"};
+    end
+    wait_idle_dma(20000);
+    if (dma.spills_started[8] == spills_before)
+      bench_error($sformatf("the writer short of segments in slice %0d did not spill its own head", slice));
+
+    sum_pause = 0;
+    void'(read_tensor(tensor));
+    wait_idle(60000, $sformatf("read after head spills in slice %0d", slice));
+    check_quiet($sformatf("head spills in slice %0d", slice));
+  endtask
+
   // TEST: TENSORS LARGER THAN THE STORE
   task automatic test_oversize();
     Tensor tensor;
@@ -898,6 +938,7 @@ module skb_top_tb;
     int spills_before;
     int zero_percent[4] = '{0, 100, 100, 100};
     int held_beats[2] = '{800, 905};
+    string traces[4];
     logic [31:0] value;
 
     read_lanes();
@@ -995,6 +1036,26 @@ module skb_top_tb;
       wait_idle(60000, "read after the writer spilled its head");
       check_quiet("writer with no victim");
     end
+
+    // The same with one slice short at a time. 670 dense groups take 48 of its 64 segments and the read
+    // frees one, so the writer holds 17 closed segments there at each head spill and the head's link
+    // comes from its entry. The slices are identical and the top treats them alike, so enc_ready must
+    // give the same sequence whichever slice stalls the writer.
+    foreach (traces[slice]) begin
+      write_beside_held_read(slice, 670, 400, traces[slice]);
+      if (slice > 0 && traces[slice] != traces[0]) begin
+        for (int i = 0; i < traces[0].len() || i < traces[slice].len(); i++)
+          if (i >= traces[0].len() || i >= traces[slice].len() || traces[slice][i] != traces[0][i]) begin
+            bench_error($sformatf("writing stalled by slice %0d: enc_ready differs from slice 0 at cycle %0d of %0d and %0d",
+                                  slice, i, traces[slice].len(), traces[0].len()));
+            break;
+          end
+      end
+    end
+    $display("oversize: %0d cycles with enc_ready low in a write of 400 beats stalled by one slice",
+             traces[0].len() - 400);
+    if (traces[0].len() == 400)
+      bench_error("the writer short of segments in one slice never saw enc_ready low");
     $display("oversize: %0d spill lines, %0d fetched lines", dma.spill_lines, dma.fetch_lines);
   endtask
 

@@ -399,6 +399,17 @@ module read_path_tb;
     end
   end
 
+  // LOW-HALF CLOCK GATE
+  // With eight lanes the register of a group's low half is clocked once a group, in its first pass,
+  // and never while the lanes are idle or carry the high half.
+  int low_half_edges = 0;
+
+  if (LANES == 8) begin : g_low_half
+    always @(posedge dut.u_requant_lanes.g_result_double.low_clk) begin
+      if (rst_n) low_half_edges++;
+    end
+  end
+
   // RUN
   task automatic run_until_drained(int limit);
     int start;
@@ -572,6 +583,14 @@ module read_path_tb;
     if (run_rate < real'(LANES) / 16.0) begin
       $error("rate across tensor boundaries %0.3f groups a cycle is below %0.3f", run_rate, real'(LANES) / 16.0);
       errors++;
+    end
+    if (LANES == 8) begin
+      $display("FIGURE low_half_edges %0d", low_half_edges);
+      if (low_half_edges != sums_checked) begin
+        $error("the low-half result register was clocked %0d times for %0d groups", low_half_edges,
+               sums_checked);
+        errors++;
+      end
     end
     if (sums_checked != total_groups) begin
       $error("%0d sums checked of %0d", sums_checked, total_groups);
