@@ -192,3 +192,64 @@ It found F2 and F3. A third finding, that the change had no power plan, came fro
      - minor
      - The pass-through columns run the whole core height, through the spine's corners, so the bands have 246.24 um. The specification now says so.
      - ``make check-floorplan``; placed top (every second-stage register in its band)
+
+Closure
+-------
+
+The findings below came from the whole sign-off runs of the routed design and from the checks that followed them.
+Each was worked from a report or a failing check, and the RTL changes among them carry that reason in their commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - Gate-level simulation starts every register at random. The assertions of the level that stays RTL judged that state before any reset reached them, and failed all 22 slice runs and all 24 top runs at time 0. A flag set at the first low reset edge was not enough, because the random reset path can show up to three low edges before the real reset.
+     - serious
+     - Each module with assertions counts low reset edges in a simulation-only flag and checks from the fourth. The flag and the assertions stand under ``ifndef SYNTHESIS``, so the netlists are unchanged. The bench's sum handshake and the DMA model's link checks wait for the reset as well.
+     - ``signoff run --only gatesim`` at both levels; ``tests/unit/run_queue_overflow.sh`` (the overflow assertion silent before reset and after a short pulse, firing once after a real reset)
+   * - C2
+     - The top's DRC failed M6.W.2 (1,023 markers) at the supply grid's M5 to M8 via stacks, whose M6 pads took the full height of the 2 um M8 strap.
+     - serious
+     - Each row of cuts gets its own M6 pad (``-split_cuts``, rows at 0.128 um, 13 rows), in the core, slice and SRAM grids of the top.
+     - ``signoff run --only drc`` on the top
+   * - C3
+     - The top's DRC failed M4.W.3 (1,974 markers). pdngen gives each via onto a slice SRAM's supply pin an M4 pad of the pin's height (96 nm, an even multiple of the M4 width). The SRAMs have no layout, so in the top's GDS those pads stand alone.
+     - serious
+     - The slice's grid script replaces each such via with one cut on a minimum-width pad.
+     - ``signoff run --only drc`` on the top
+   * - C4
+     - The routed top carried 9,428 hold cells and the slice 3,922, most of the slice's on scan links. The chains were stitched by location before the clock tree, so two thirds of the links crossed clock leaves and paid the derate of the unshared branches.
+     - minor
+     - Chains are stitched again after the tree, by leaf and branch. At the top, a pass-through column whose branch stands later than the mean loses single-load buffers.
+     - ``runs/hold_repair.rst``; ``make scan-shift``; slack and electrical checks at both levels
+   * - C5
+     - The slice's IR check was fed over all its M5 supply pins, not where the top's M8 straps cross it, so its drop did not describe the slice in place.
+     - minor
+     - The slice's ``[power]`` sources are the crossings of the top's M8 straps with its M5 straps.
+     - ``signoff run --only ir`` at the slice (0.38% VDD)
+   * - C6
+     - With the new grid the routed top missed setup by 0.06 ps. Extraction read 40 ps worse than global routing, and the repairs before routing aimed at 0 ps.
+     - serious
+     - The top's repairs before routing keep 10 ps in hand.
+     - ``signoff run --only slack,electrical`` on the top (+9.0 ps)
+   * - M1
+     - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
+     - minor (about 130 flops and a slice port of 6 pins that serve no function)
+     - Decided: remove the field from the packer, the slice port, the top and the chain writer, and narrow the segment table entry to 11 bits. The slice's north edge loses 6 pins, so both levels must be hardened and signed off again. Not yet applied; the field stands in the released RTL.
+     - ``tests/formal/run.sh``: forward cone of ``u_packer.push_bytes`` in the flattened gate-level top reaches only the segment table macro's write bits 11 to 16, and no output; mutation check (survivor)
+   * - M2
+     - The chain writer's entry queue keeps a third write when the port stores one while two are queued (``chain_writer.sv:153`` and ``:172``). A slice closes at most a full segment and its short last one back to back, and the writer is the first user of the table port, so no write reaches a slice's queue while two are queued.
+     - minor (dead logic, 1 flop's next state and a 17-bit load)
+     - Decided: clear the second entry whenever the port stores one, drop the load of a third, and assert that no write arrives while two are queued. Not yet applied.
+     - ``tests/formal/run.sh``: proof by k-induction of the chain writer under the slices' close rules; lines 172 to 174 uncovered in the coverage check; mutation check (survivor)
+   * - M3
+     - ``any`` in the segment table's take (``segment_table.sv:89``) repeats what the takers already test: both the writer and the refetch engine take a segment only while the slice's free count is nonzero, and the count is the bitmap's population.
+     - minor (a 64-input OR a slice)
+     - Decided: take on ``alloc_take`` alone and keep the population check as an assertion. Not yet applied.
+     - ``tests/formal/run.sh``: a take waits for a nonzero free count in every state of the residency control; that the count equals the bitmap's population was not proved (undecided after 10 minutes) and rests on the table's own assertion ``(count != 0) == any`` in every bench run; mutation check (survivor)

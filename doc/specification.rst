@@ -107,6 +107,9 @@ The descriptor keeps only the beat count, so the header is the only record of ea
 Tensors larger than the store.
 When the writer finds no victim and a slice has no grant left, the tensor being written is spilled from its head, one oldest closed segment of that slice at a time, while writing goes on.
 A tensor that fits the store exactly is therefore never spilled.
+The next head is the link in the spilled segment's entry, which the spill reads once the writer has stored it.
+Only when the spilled segment is the slice's only closed one is the link not read, because the next segment that the slice closes becomes the head.
+The freed segment goes back to the writer, so writing resumes in that slice a fixed number of cycles after the segment's last ``SPILL_LINE`` (10 cycles, as the interface gives it under ``enc_ready``).
 At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole and its line 0 is always in the DMA's memory when its decoder layer starts.
 Its refetch then streams during its decoder layer into segments that the decoder frees.
 The throughput goal applies only while a tensor is on chip.

@@ -131,3 +131,43 @@ A dash means that the stage does not give the figure.
      - 0 (router)
      - -
      - ``hold_repair.rst``
+   * - top-grid-1
+     - skb_top
+     - routed with the split-cut grid and the slice's single-cut SRAM pin vias, repairs aiming at 0 ps, slack and electrical checks
+     - -0.06
+     - -0.06
+     - +7.5
+     - not read
+     - 0 (router)
+     - -
+     - ``closure.rst``
+   * - top-grid-2
+     - skb_top
+     - as top-grid-1, repairs before routing keeping 20 ps, flow's own report only
+     - -0.4 (flow)
+     - -
+     - +7.6 (flow)
+     - not read
+     - 0 (router)
+     - -
+     - ``closure.rst``
+   * - top-grid-3
+     - skb_top
+     - as top-grid-1, repairs before routing keeping 10 ps, slack and electrical checks
+     - +9.0
+     - 0
+     - +6.9
+     - not read
+     - 0 (router)
+     - -
+     - ``closure.rst``
+   * - top-mutants
+     - skb_top
+     - mutation check with the bench's head-spill rounds
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_mutants.rst``
