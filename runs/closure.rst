@@ -82,3 +82,65 @@ sign-off hold at FF (ps)                +7.2         +7.6 (flow)  +6.9
 
 A margin of 10 ps was kept.
 At 20 ps the repairs after the tree upsized more and left global routing 40 ps worse, which we did not follow further.
+
+Clean build and whole runs
+--------------------------
+
+``make signoff`` was started on a fresh clone of commit eca4d52 with an empty build folder.
+It synthesized and laid out the slice (run ``slice-route-3``) and ran the slice's whole sign-off, which passed every check but the record of figures:
+
+::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.040468, recorded as 0.00561 (within 0.0189)
+            fail wire_length_um: 3.0248e+05, recorded as 2.702e+05 (within 5.4e+03)
+    SIGNOFF FAIL skb_slice (not signed off): 28 passed; failed: record
+
+The figures of ``runs/signoff.csv`` were those of ``slice-route-1``, and the hold repair had since moved the slack and the wiring, so ``make signoff`` stopped there.
+The slice's whole run was repeated in the same build with ``--record``, which writes the run's figures to the record:
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 1083 s
+    PASS  drc          3 of 3 items passed, 1105 s
+    PASS  mutants      2 of 2 items passed, 1147 s
+    PASS  ir           2 of 2 items passed, 1171 s
+    SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top was then built in the same folder (run ``top-route-6``, the layout of ``top-grid-3``) and the project's own checks ran on both levels (``make own-checks``): the cell check, the routed floorplan check (83 of 83), the scan shift through all 20 slice and 100 top chains, the four-state check, the unit benches and flat timing passed.
+Flat timing in every mode and corner:
+
+======  ========  ============  ===========  ===================================
+mode    corner    worst setup   worst hold   port registers of clk, worst
+======  ========  ============  ===========  ===================================
+func    SS        +24.4 ps      +22.2 ps     -36.3 ps from the mean (bar 47.2)
+func    FF        +242.0 ps     +7.1 ps      +23.6 ps
+shift   SS        +713.7 ps     +22.2 ps     -40.2 ps (bar 500)
+shift   FF        +832.2 ps     +7.1 ps      +24.1 ps
+======  ========  ============  ===========  ===================================
+
+The port-register part of ``scripts/flat_timing.tcl`` was seen to fail once with its bar set to 10 ps (``flat timing: FAILED at fast in func mode``).
+``make handoff`` then collected the views of both levels from the same build, and the cell check on the hand-off netlists found 0 barred cells (SLVT 1.6% and 6.9%).
+
+The top's whole run (``top-route-6``) passed DRC on the new grid, LVS, equivalence, gate-level simulation (24 runs), bench, coverage, mutants (26 of 30), slack (+9.0 ps at SS, +6.9 ps at FF) and the other checks that had reported when this record was written, and failed on static IR drop:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1114 s
+            fail drop/VDD: 2.0876 % (at most 2), 14.6 mV at u_residency_control.u_descriptor.u_sram.u_macro (234.592, 81.024)
+            fail drop/VSS: 2.5317 % (at most 2), 17.7 mV at g_slice[1].u_slice (178.092, 147.426)
+    PASS  drc          3 of 3 items passed, 1889 s
+    PASS  mutants      2 of 2 items passed, 1988 s
+
+The IR figures of ``top-route-4`` (1.86% and 1.19%) came from partial runs, which leave the slices' own power out, so the whole run is the first to count it.
+
+- VDD: the split via stacks weakened the feed of the descriptor table's SRAM.
+  Its M5 straps at 1.08 um in place of 2.16 um gave 1.80% with the slices counted on the layout of ``top-drc-1``.
+  On the current flow the same grid (``top-grid-4``) met timing (+14.8 ps) but broke a slew limit by 6 ps (``u_dma_link.landed_data[825]``, 0.326 ns against 0.32), so it was not kept.
+- VSS: the worst point is a slice's supply pin.
+  The top's check sees a slice as its LEF, so each slice's 61 mW spreads along the slice's M5 straps between the top's M8 crossings, 10 um apart for each rail.
+  In OpenROAD's own solver, M8 at 5 um for each rail took the drop to 9.3 mV (1.3%); it needs narrower M8 straps and new feed points for the slice, and is not built.
+
+Both rows stand in ``signoff/pending``.
+
+The maps ``runs/pictures/skb_slice_ir.png`` and ``runs/pictures/skb_top_ir.png`` show each rail's drop (VDD left, VSS right) of the two whole runs, drawn by ``scripts/ir_map.py`` from the IR check's voltage files.

@@ -171,3 +171,43 @@ A dash means that the stage does not give the figure.
      - -
      - -
      - ``top_mutants.rst``
+   * - slice-route-3
+     - skb_slice
+     - clean build of commit eca4d52, routed, GDS, views, whole sign-off (SIGNOFF PASS with the record written)
+     - +40.5
+     - 0
+     - +8.4
+     - not read
+     - 0
+     - 5,973
+     - ``closure.rst``
+   * - top-route-6
+     - skb_top
+     - clean build of commit eca4d52 (layout of top-grid-3), routed, GDS, whole sign-off with the record written
+     - +9.0
+     - 0
+     - +6.9
+     - not read
+     - 0 (281 of 1,404 windows)
+     - -
+     - ``closure.rst``
+   * - top-drc-1
+     - skb_top
+     - top of commit e78f571 with the split-cut grid, single-cut SRAM pin vias and SRAM straps at 1.08 um; DRC, slack, electrical, routing, grid and IR checks
+     - +11.1
+     - 0
+     - +7.2
+     - not read
+     - 0 (281 of 1,404 windows)
+     - -
+     - ``closure.rst``
+   * - top-grid-4
+     - skb_top
+     - as top-route-6 with the SRAM straps at 1.08 um and one cut column on the slice straps; slack, electrical, grid, routing and IR checks
+     - +14.8
+     - 0
+     - +8.2
+     - not read
+     - 0 (router)
+     - -
+     - ``closure.rst``

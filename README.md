@@ -7,40 +7,54 @@ The top keeps the lifetime, descriptor and segment tables, spills tensors to the
 
 ![routed skb_top](runs/pictures/skb_top_routed.png)
 
-The routed top with its four slices (run `top-route-3`, before the supply grid was widened).
+The routed top with its four slices (run `top-route-6`, commit eca4d52).
 The die is 535.68 x 250.56 um, or 134,220 um2.
 
 ## Targets and results
 
+The figures come from one clean build of commit eca4d52: `make signoff` rebuilt both levels from an empty build folder (runs `slice-route-3` and `top-route-6`), and the whole sign-off of each level was then run with `--record` (see `runs/closure.rst`).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, slice | 943 ps, setup and hold met | +5.6 ps setup, +0.5 ps hold (FF) | `slice-route-1`, 68eb617 |
-| core clock at SS, top | 943 ps, setup and hold met | +17.0 ps setup at SS, +7.9 ps hold at FF, in sign-off with the slices' views | `top-route-3`, defdec1 |
-| flat timing across both levels | met at SS and FF | setup +12.7 ps and hold +20.7 ps at SS, setup +254 ps and hold +5.9 ps at FF | `make flat-timing`, `top-route-3` |
-| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 0.995 (1,024 sums in 2,059 cycles) | bench `test=workload`, 4e0e2ec |
-| refetch latency | at most 7 cycles | 7 cycles | unit bench `tests/unit`, 4e0e2ec |
-| cells a slice | about 26,000 (estimate) | 29,765 synthesized, 36,949 placed | `slice-route-1`, 68eb617 |
-| top's own cells | about 17,000 (estimate) | 33,161 synthesized, 58,366 placed | `top-route-3`, defdec1 |
-| slice utilization | 52% | 51.8% routed, fill aside | `make check-floorplan-routed`, `slice-route-1` |
-| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 | `make check-floorplan-routed`, `top-route-3` |
-| banned cells, SLVT share | 0, at most 28% at each level | 0 barred; SLVT 0.9% of the routed slice, 6.0% of the routed top | `scripts/check_cells.py` on the routed netlists, `slice-route-1` and `top-route-3` |
-| static IR drop, top | at most 2% a rail | 1.86% VDD, 1.19% VSS | `top-route-4`, bedd566 |
-| bench coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage`, 40aec4f |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, gate-level simulation open | `slice-route-1`, 68eb617 |
-| top sign-off | SIGNOFF PASS | not passed: gate-level simulation, mutants and DRC (M4.W.3, M6.W.2) open, IR drop 3.13% fixed afterwards to 1.86% (`top-route-4`, bedd566); see `runs/top_signoff.rst` | `top-route-3`, defdec1 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-3`, eca4d52 |
+| top sign-off | SIGNOFF PASS | not passed: static IR drop 2.09% VDD and 2.53% VSS against 2%; DRC, LVS, equivalence, gate-level simulation (24 runs), bench, coverage, mutants (26 of 30) and slack passed (`runs/closure.rst`) | `top-route-6`, eca4d52 |
+| core clock at SS, slice | 943 ps, setup and hold met | +40.5 ps setup at SS, +8.4 ps hold at FF | `slice-route-3`, eca4d52 |
+| core clock at SS, top | 943 ps, setup and hold met | +9.0 ps setup at SS, +6.9 ps hold at FF, with the slices' views | `top-route-6`, eca4d52 |
+| flat timing across both levels | met at SS and FF in both modes | functional: +24.4 ps setup and +22.2 ps hold at SS, +242.0 and +7.1 ps at FF; shift: +713.7 and +22.2 ps at SS, +832.2 and +7.1 ps at FF | `make flat-timing`, `top-route-6` |
+| clock at port registers, flat | within 5% of the period of the mean | worst -36.3 ps against 47.2 ps (SS, functional) | `make flat-timing`, `top-route-6` |
+| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 0.995 (1,024 sums in 2,059 cycles) | bench `test=workload`, `slice-route-3` |
+| refetch latency | at most 7 cycles | 7 cycles | unit bench `tests/unit`, eca4d52 |
+| cells a slice | about 26,000 (estimate) | 29,765 synthesized, 35,067 routed | `slice-route-3` |
+| top's own cells | about 17,000 (estimate) | 33,155 synthesized, 53,676 routed | `top-route-6` |
+| slice utilization | 52% | 51.3% | sign-off figures, `slice-route-3` |
+| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 | `make check-floorplan-routed`, `top-route-6` |
+| banned cells, SLVT share | 0, at most 28% at each level | 0 barred; SLVT 1.6% of the routed slice, 6.9% of the routed top | `scripts/check_cells.py`, `slice-route-3` and `top-route-6` |
+| static IR drop | at most 3% a rail, both levels together | slice 0.38% VDD, 0.29% VSS, fed at the top's M8 crossings; top 2.09% VDD, 2.53% VSS against its 2%, so the top is over its share | `slice-route-3`, `top-route-6` |
+| bench coverage | 90% of lines and branches | passed; 99.4% of lines, 98.8% of branches in the coverage check of the same bench | `top-route-6`, eca4d52 |
+| mutants | at least 26 of 30 at the top | 26 of 30, control draw 17 of 20 | `top-route-6`, eca4d52 |
+| scan shift, four-state check | every chain shifts, no unknown control output | 20 slice and 100 top chains pass; X check passes | `make own-checks`, eca4d52 |
 
 `LANES` is 8, so the block gives one 64-byte sum every two cycles, as the size requirement allows (`runs/trial_synthesis.rst`).
-The cell estimates of the requirements are exceeded.
-A slice holds about 10,500 flops and the top about 11,200, and the top's layout adds about 4,200 pass-through repeaters, 3,500 north repeaters and 12,900 hold buffers, most of them on scan links.
+The cell estimates of the requirements are exceeded; `doc/specification.rst` gives the size by unit and the reasons.
 Nothing was cut or padded to meet the estimates.
+Power in the sustained workload is 61.4 mW a slice at the typical corner, 52.1 mW of it in the SRAMs (sign-off's figure from the bench activity, `slice-route-3`).
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the slice is (SIGNOFF PASS), the top is not, on static IR drop.
 Every open item stands in `signoff/pending` with its figure and cause, and `runs/` holds a record of each run that decided something.
-The RTL is frozen at commit 4e0e2ec.
-Later changes to it come as patches of an ECO.
+The RTL was frozen at commit 4e0e2ec; the changes since then carry their reason in the commit and in `doc/design_review.rst`.
+
+Open items and known weaknesses:
+
+- The top's IR drop is over its 2% share on both rails (`signoff/pending`): the split via stacks that cured M6.W.2 weakened the feed of the top's SRAMs, and each slice's current spreads along its M5 straps between M8 crossings 10 um apart. Denser SRAM straps and M8 at 5 um for each rail are the fixes in view.
+- Three pieces of RTL serve no function (review findings M1 to M3): the bytes-in-last-line field of a segment close, the chain writer's third queued entry and a redundant flag in the segment table. Their removal is decided and not yet applied, because it changes the slice's port and needs both levels signed off again. Three of the four surviving mutants sit in them.
+- The fourth surviving mutant (`requant_lanes.sv:148`) only opens a clock gate one cycle too many; the read path's unit bench catches it, and the sign-off bench, which may not look inside the design, does not.
+- The interface gives 10 cycles from a head spill's last line to `enc_ready`, measured in the bench runs but not checked by the bench.
+- The top keeps about 6,000 hold cells on its input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`).
+- The slice's Liberty views are written for the functional mode only.
+- The CI run takes about 25 minutes, over its aim of 20, mostly in the mutation check.
 
 ## Building
 
