@@ -72,6 +72,7 @@ Everything that names the four design tools is in `tools/`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, with a manifest |
 | `make unit-size` | cells and flops of each unit, synthesized and routed |
 | `make model` | the Murphi models of the residency protocol (outside CI) |
+| `tests/formal/run.sh` | the proofs behind review findings M1 to M3 (outside CI, needs sby and Yosys) |
 
 `build/` holds every result and is not part of the repository.
 
