@@ -122,7 +122,7 @@ shift   FF        +832.2 ps     +7.1 ps      +24.1 ps
 The port-register part of ``scripts/flat_timing.tcl`` was seen to fail once with its bar set to 10 ps (``flat timing: FAILED at fast in func mode``).
 ``make handoff`` then collected the views of both levels from the same build, and the cell check on the hand-off netlists found 0 barred cells (SLVT 1.6% and 6.9%).
 
-The top's whole run (``top-route-6``) passed DRC on the new grid, LVS, equivalence, gate-level simulation (24 runs), bench, coverage, mutants (26 of 30), slack (+9.0 ps at SS, +6.9 ps at FF) and the other checks that had reported when this record was written, and failed on static IR drop:
+The top's whole run (``top-route-6``) passed 28 checks, among them DRC on the new grid, LVS, equivalence, gate-level simulation (24 runs), bench, coverage, mutants (26 of 30), slack (+9.0 ps at SS, +6.9 ps at FF), clocks, crossings and levels, and failed only on static IR drop:
 
 ::
 
@@ -131,6 +131,7 @@ The top's whole run (``top-route-6``) passed DRC on the new grid, LVS, equivalen
             fail drop/VSS: 2.5317 % (at most 2), 17.7 mV at g_slice[1].u_slice (178.092, 147.426)
     PASS  drc          3 of 3 items passed, 1889 s
     PASS  mutants      2 of 2 items passed, 1988 s
+    SIGNOFF FAIL skb_top (not signed off): 28 passed; failed: ir
 
 The IR figures of ``top-route-4`` (1.86% and 1.19%) came from partial runs, which leave the slices' own power out, so the whole run is the first to count it.
 

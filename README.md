@@ -17,7 +17,7 @@ The figures come from one clean build of commit eca4d52: `make signoff` rebuilt 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-3`, eca4d52 |
-| top sign-off | SIGNOFF PASS | not passed: static IR drop 2.09% VDD and 2.53% VSS against 2%; DRC, LVS, equivalence, gate-level simulation (24 runs), bench, coverage, mutants (26 of 30) and slack passed (`runs/closure.rst`) | `top-route-6`, eca4d52 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, static IR drop fails (2.09% VDD, 2.53% VSS against 2%), now listed in `signoff/pending` (`runs/closure.rst`) | `top-route-6`, eca4d52 |
 | core clock at SS, slice | 943 ps, setup and hold met | +40.5 ps setup at SS, +8.4 ps hold at FF | `slice-route-3`, eca4d52 |
 | core clock at SS, top | 943 ps, setup and hold met | +9.0 ps setup at SS, +6.9 ps hold at FF, with the slices' views | `top-route-6`, eca4d52 |
 | flat timing across both levels | met at SS and FF in both modes | functional: +24.4 ps setup and +22.2 ps hold at SS, +242.0 and +7.1 ps at FF; shift: +713.7 and +22.2 ps at SS, +832.2 and +7.1 ps at FF | `make flat-timing`, `top-route-6` |
