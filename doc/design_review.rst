@@ -241,15 +241,15 @@ Each was worked from a report or a failing check, and the RTL changes among them
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)
-     - Decided: remove the field from the packer, the slice port, the top and the chain writer, and narrow the segment table entry to 11 bits. The slice's north edge loses 6 pins, so both levels must be hardened and signed off again. Not yet applied; the field stands in the released RTL.
-     - ``tests/formal/run.sh``: forward cone of ``u_packer.push_bytes`` in the flattened gate-level top reaches only the segment table macro's write bits 11 to 16, and no output; mutation check (survivor)
+     - Applied: the field is removed from the packer, the slice port, the top and the chain writer, and the segment table entry is 11 bits. Synthesis gives 24 flops fewer a slice and 96 fewer at the top. The slice's north edge has 572 signal pins instead of 578, so both levels must be laid out and signed off again.
+     - ``make formal``: on the RTL of the freeze, taken from git, the forward cone of ``u_packer.push_bytes`` in the flattened gate-level top reaches only the segment table macro's write bits 11 to 16, and no output; bench, coverage and mutation check of the top after the removal (29 of 30); equivalence of both synthesized levels
    * - M2
      - The chain writer's entry queue keeps a third write when the port stores one while two are queued (``chain_writer.sv:153`` and ``:172``). A slice closes at most a full segment and its short last one back to back, and the writer is the first user of the table port, so no write reaches a slice's queue while two are queued.
      - minor (dead logic, 1 flop's next state and a 17-bit load)
-     - Decided: clear the second entry whenever the port stores one, drop the load of a third, and assert that no write arrives while two are queued. Not yet applied.
-     - ``tests/formal/run.sh``: proof by k-induction of the chain writer under the slices' close rules; lines 172 to 174 uncovered in the coverage check; mutation check (survivor)
+     - Applied: the second entry is cleared whenever the port stores one, and the load of a third is gone. The simulation-only assertion ``no_third_write`` checks that no write arrives while two are queued.
+     - ``make formal``: proof by k-induction of the chain writer under the slices' close rules, on the RTL of the freeze, and of ``no_third_write`` under the same rules on the current RTL; ``make formal-fails`` (the assertion fails from reset with a table port that never stores); every bench run with the assertion on
    * - M3
      - ``any`` in the segment table's take (``segment_table.sv:89``) repeats what the takers already test: both the writer and the refetch engine take a segment only while the slice's free count is nonzero, and the count is the bitmap's population.
      - minor (a 64-input OR a slice)
-     - Decided: take on ``alloc_take`` alone and keep the population check as an assertion. Not yet applied.
-     - ``tests/formal/run.sh``: a take waits for a nonzero free count in every state of the residency control; that the count equals the bitmap's population was not proved (undecided after 10 minutes) and rests on the table's own assertion ``(count != 0) == any`` in every bench run; mutation check (survivor)
+     - Applied: the take uses ``alloc_take`` alone. The assertion ``take_ready`` checks that a take comes only with a nonzero count, and the population check compares the count with the bitmap.
+     - ``make formal``: a take waits for a nonzero free count in every state of the residency control, on the RTL of the freeze and as ``take_ready`` on the current RTL; ``make formal-fails`` (the assertion fails with a refetch that ignores the count); that the count equals the bitmap's population was not proved (undecided after 10 minutes) and rests on the table's assertion ``(count != 0) == (free_map != 0)`` in every bench run

@@ -306,7 +306,6 @@ port                   dir    width  meaning
 ``wclose_valid``       out    1      the slice has closed a write segment
 ``wclose_id``          out    6      its number
 ``wclose_lines``       out    4      lines used, 1 to 8
-``wclose_bytes``       out    6      bytes used in its last line, 1 to 32
 ``wclose_end``         out    1      it is the tensor's last segment
 ``rseg_valid``         in     1      a segment to read, in chain order
 ``rseg_id``            in     6      its number

@@ -77,7 +77,7 @@ The consumer layer that eviction and prefetch use is taken from ``TCFG`` when th
 
 Writing.
 The first encoder beat of a free tag makes it ``WRITING``, and only one tensor is written at a time.
-For each slice, the top grants free segments of that slice to the writer in advance, and the slice reports each closed segment with its line count and the bytes of its last line.
+For each slice, the top grants free segments of that slice to the writer in advance, and the slice reports each closed segment with its line count.
 The top writes the segment's entry with the link to the next granted segment, and keeps the head of each slice's chain.
 Every segment of a tensor but its last in a slice holds 8 lines.
 The tag becomes ``RESIDENT`` once ``enc_last`` has been taken and every slice has closed its last segment.
@@ -354,8 +354,8 @@ The column is sized by the north edge and by the wires that land in it, not by i
 - The north edge over the column carries the DMA link (282 outbound and 281 inbound pins), the register port, clocks, resets and the scan enable, about 690 pins in all.
   The top's own 20 scan chains also leave there, and each slice's 20 chains leave straight above that slice.
   On alternate M5 and M7 tracks about 10 pins fit in a micron, so the rows need 70 um: 28 um for each DMA direction and 14 um between them.
-- Each slice has 578 signal pins on its north edge (two 256-bit lines, their valids and the segment commands).
-  All 2,312 of them end in the column, and 1,156 enter it from each side on M6 over slices 1 and 2.
+- Each slice has 572 signal pins on its north edge (two 256-bit lines, their valids and the segment commands).
+  All 2,288 of them end in the column, and 1,144 enter it from each side on M6 over slices 1 and 2.
 - At 36.3 um the column took every DMA pin that did not fit over it over slices 1 and 2, and global routing asked for up to 205% of the tracks at its north corners (see the run record of the top floorplan).
 - The top's cells take about 4,900 um2 in the column, a third of its area, so the wider column leaves room for repeaters and hold buffers.
 

@@ -117,3 +117,13 @@ scan-shift-fails: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.
 	fi
 	grep 'is in no chain list' $(SCAN_DIR)/missing_chain/bench.log
 	@echo "scan shift fails on both bad chain lists, as it must"
+
+# PROOFS OF THE REVIEW FINDINGS
+# The findings M1 to M3 are proved on the RTL of the freeze, taken from git,
+# and the assertions that replaced their dead logic on the RTL as it is.
+.PHONY: formal formal-fails
+formal:
+	tests/formal/run.sh proofs $(abspath $(BUILD))/formal
+
+formal-fails:
+	tests/formal/run.sh fails $(abspath $(BUILD))/formal_fails

@@ -28,7 +28,7 @@ layout::place_pin_row [concat $encoder $handshake $lanes] bottom $core_left $cor
 # NORTH EDGE
 set spill [layout::ports sp_req_valid sp_req_line sp_rd_valid sp_rd_data]
 set control [layout::ports clk rst_n scan_en scan_in scan_out \
-               wseg_valid wseg_id wclose_valid wclose_id wclose_lines wclose_bytes wclose_end \
+               wseg_valid wseg_id wclose_valid wclose_id wclose_lines wclose_end \
                rseg_valid rseg_id rseg_last_line rseg_end rfree_valid rfree_id]
 set refetch [layout::ports rx_valid rx_line rx_done rx_data]
 layout::place_pin_row [concat $spill $control $refetch] top \

@@ -19,13 +19,12 @@ module line_packer #(
   output logic [2:0]   line_index,
   output logic         line_close,
   output logic [3:0]   line_count,
-  output logic [5:0]   line_bytes,
   output logic         line_end,
   input  logic         line_pop
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int ENTRY_WIDTH = 271;
+  localparam int ENTRY_WIDTH = 265;
 
   // PACKING STATE
   logic [4:0]   offset;
@@ -59,7 +58,6 @@ module line_packer #(
   logic                  push;
   logic                  push_final;
   logic                  push_close;
-  logic [5:0]            push_bytes;
   logic [255:0]          push_data;
 
   assign queue_room = (queue_count < COUNT_BITS'(QUEUE_DEPTH));
@@ -70,16 +68,6 @@ module line_packer #(
   assign push_final = flush_push || (group_last && !spills_over);
   assign push_close = push_final || (fill_index == 3'd7);
   assign push_data = flush_push ? {8'd0, partial} : merged[255:0];
-
-  always_comb begin
-    if (flush_push) begin
-      push_bytes = {1'b0, offset};
-    end else if (push_final) begin
-      push_bytes = sum;
-    end else begin
-      push_bytes = 6'd32;
-    end
-  end
 
   // LINE QUEUE
   logic [ENTRY_WIDTH-1:0] head_entry;
@@ -92,7 +80,7 @@ module line_packer #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (push),
-    .push_data  ({push_final, push_bytes, {1'b0, fill_index} + 4'd1, push_close, fill_index, push_data}),
+    .push_data  ({push_final, {1'b0, fill_index} + 4'd1, push_close, fill_index, push_data}),
     .pop        (line_pop),
     .head_valid (line_valid),
     .head_data  (head_entry),
@@ -103,8 +91,7 @@ module line_packer #(
   assign line_index = head_entry[258:256];
   assign line_close = head_entry[259];
   assign line_count = head_entry[263:260];
-  assign line_bytes = head_entry[269:264];
-  assign line_end = head_entry[270];
+  assign line_end = head_entry[264];
 
   // STATE UPDATE
   logic                  flush_next;

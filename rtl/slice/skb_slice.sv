@@ -32,7 +32,6 @@ module skb_slice #(
   output logic                   wclose_valid,
   output logic [5:0]             wclose_id,
   output logic [3:0]             wclose_lines,
-  output logic [5:0]             wclose_bytes,
   output logic                   wclose_end,
   input  logic                   rseg_valid,
   input  logic [5:0]             rseg_id,
@@ -60,7 +59,6 @@ module skb_slice #(
   logic [2:0]   line_index;
   logic         line_close;
   logic [3:0]   line_count;
-  logic [5:0]   line_bytes;
   logic         line_end;
   logic         pack_valid;
   logic [8:0]   pack_line;
@@ -85,13 +83,11 @@ module skb_slice #(
     .wclose_valid     (wclose_valid),
     .wclose_id        (wclose_id),
     .wclose_lines     (wclose_lines),
-    .wclose_bytes     (wclose_bytes),
     .wclose_end       (wclose_end),
     .line_valid       (line_valid),
     .line_index       (line_index),
     .line_close       (line_close),
     .line_count       (line_count),
-    .line_bytes       (line_bytes),
     .line_end         (line_end),
     .pack_valid       (pack_valid),
     .pack_line        (pack_line),
@@ -192,7 +188,6 @@ module skb_slice #(
     .line_index   (line_index),
     .line_close   (line_close),
     .line_count   (line_count),
-    .line_bytes   (line_bytes),
     .line_end     (line_end),
     .line_pop     (pack_accept)
   );

@@ -11,7 +11,6 @@ module slice_control (
   output logic         wclose_valid,
   output logic [5:0]   wclose_id,
   output logic [3:0]   wclose_lines,
-  output logic [5:0]   wclose_bytes,
   output logic         wclose_end,
 
   // PACKED LINES
@@ -19,7 +18,6 @@ module slice_control (
   input  logic [2:0]   line_index,
   input  logic         line_close,
   input  logic [3:0]   line_count,
-  input  logic [5:0]   line_bytes,
   input  logic         line_end,
   output logic         pack_valid,
   output logic [8:0]   pack_line,
@@ -116,7 +114,6 @@ module slice_control (
     if (segment_closed) begin
       wclose_id <= grant_id;
       wclose_lines <= line_count;
-      wclose_bytes <= line_bytes;
       wclose_end <= line_end;
     end
   end

@@ -21,7 +21,7 @@ module chain_reader (
   output logic          entry_request,
   output logic [7:0]    entry_address,
   input  logic          entry_grant,
-  input  logic [16:0]   entry_data,
+  input  logic [10:0]   entry_data,
 
   // REFETCHED SEGMENTS
   input  logic [3:0]    stream_valid,

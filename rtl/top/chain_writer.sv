@@ -20,7 +20,6 @@ module chain_writer (
   input  logic [3:0]    wclose_valid,
   input  logic [23:0]   wclose_id,
   input  logic [15:0]   wclose_lines,
-  input  logic [23:0]   wclose_bytes,
   input  logic [3:0]    wclose_end,
 
   // FREE SEGMENTS
@@ -34,7 +33,7 @@ module chain_writer (
   // SEGMENT TABLE
   output logic          entry_request,
   output logic [7:0]    entry_address,
-  output logic [16:0]   entry_data,
+  output logic [10:0]   entry_data,
   input  logic          entry_grant,
   output logic [3:0]    entry_pending,       // an entry write not yet stored
 
@@ -60,7 +59,7 @@ module chain_writer (
   logic [3:0]  write_valid;
   logic [3:0]  link_pending;
   logic [5:0]  write_id [4];
-  logic [16:0] write_data [4];
+  logic [10:0] write_data [4];
 
   // PER SLICE
   for (genvar k = 0; k < 4; k++) begin : g_slice
@@ -70,13 +69,11 @@ module chain_writer (
     logic        pending;
     logic [5:0]  pending_id;
     logic [3:0]  pending_lines;
-    logic [5:0]  pending_bytes;
     logic        grant_now;
     logic        close_now;
     logic        close_last;
     logic [5:0]  close_id;
     logic [3:0]  close_lines;
-    logic [5:0]  close_bytes;
     logic        spill_now;
     logic [6:0]  closed_count;
     logic [5:0]  head_id;
@@ -87,7 +84,6 @@ module chain_writer (
     assign close_last = wclose_end[k];
     assign close_id = wclose_id[6*k +: 6];
     assign close_lines = wclose_lines[4*k +: 4];
-    assign close_bytes = wclose_bytes[6*k +: 6];
     assign spill_now = head_done && head_done_slice == 2'(k);
 
     // Grants go on until the slice closes the tensor's last segment
@@ -124,20 +120,21 @@ module chain_writer (
 
     // Entry writes queue two deep, because a slice may close a full
     // segment and a short last one in consecutive cycles while the other
-    // slices hold the table port.
+    // slices hold the table port. No write arrives while two are queued,
+    // so the queue empties its second entry whenever the port stores one.
     logic        new_write;
     logic [5:0]  new_id;
-    logic [16:0] new_data;
+    logic [10:0] new_data;
     logic        second_valid;
     logic [5:0]  second_id;
-    logic [16:0] second_data;
+    logic [10:0] second_data;
 
     assign new_write = write_now || (pending && grant_now);
     assign new_id = write_now ? close_id : pending_id;
     assign new_data = write_now
-                      ? {close_bytes, close_lines, close_last,
+                      ? {close_lines, close_last,
                          close_last ? 6'd0 : (grant_now ? alloc_id[6*k +: 6] : newest)}
-                      : {pending_bytes, pending_lines, 1'b0, alloc_id[6*k +: 6]};
+                      : {pending_lines, 1'b0, alloc_id[6*k +: 6]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -152,7 +149,7 @@ module chain_writer (
         end
         if (written_now) begin
           write_valid[k] <= second_valid || new_write;
-          second_valid <= second_valid && new_write;
+          second_valid <= 1'b0;
         end else if (new_write) begin
           write_valid[k] <= 1'b1;
           second_valid <= write_valid[k];
@@ -169,10 +166,6 @@ module chain_writer (
           write_id[k] <= new_id;
           write_data[k] <= new_data;
         end
-        if (second_valid && new_write) begin
-          second_id <= new_id;
-          second_data <= new_data;
-        end
       end else if (new_write) begin
         if (write_valid[k]) begin
           second_id <= new_id;
@@ -185,7 +178,6 @@ module chain_writer (
       if (close_now) begin
         pending_id <= close_id;
         pending_lines <= close_lines;
-        pending_bytes <= close_bytes;
       end
     end
 
@@ -210,7 +202,7 @@ module chain_writer (
 
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
-        assert (!(second_valid && !written_now && new_write));
+        no_third_write: assert (!(second_valid && new_write));
       end
     end
 `endif

@@ -55,7 +55,7 @@ module refetch_engine (
   // TABLES
   output logic          entry_request,
   output logic [7:0]    entry_address,
-  output logic [16:0]   entry_data,
+  output logic [10:0]   entry_data,
   input  logic          entry_grant,
   output logic          descriptor_request,
   output logic          descriptor_write,
@@ -301,7 +301,7 @@ module refetch_engine (
       if (store_first[k]) begin
         entry_request = 1'b1;
         entry_address = {2'(k), first_id[k]};
-        entry_data = {6'd32, 4'(first_end[k] - first_line[k]), first_last[k],
+        entry_data = {4'(first_end[k] - first_line[k]), first_last[k],
                       first_last[k] ? 6'd0 : second_id[k]};
       end
     end

@@ -27,7 +27,6 @@ module residency_control (
   input  logic [3:0]    wclose_valid,
   input  logic [23:0]   wclose_id,
   input  logic [15:0]   wclose_lines,         // [4k+3:4k]
-  input  logic [23:0]   wclose_bytes,
   input  logic [3:0]    wclose_end,
 
   // SLICE READ SEGMENTS
@@ -202,9 +201,9 @@ module residency_control (
   logic [3:0]  entry_request;
   logic [3:0]  entry_write;
   logic [31:0] entry_address;
-  logic [67:0] entry_data;
+  logic [43:0] entry_data;
   logic [3:0]  entry_grant;
-  logic [16:0] entry_read;
+  logic [10:0] entry_read;
   logic [3:0]  alloc_ready;
   logic [23:0] alloc_id;
   logic [3:0]  alloc_take;
@@ -274,7 +273,6 @@ module residency_control (
     .wclose_valid       (wclose_valid),
     .wclose_id          (wclose_id),
     .wclose_lines       (wclose_lines),
-    .wclose_bytes       (wclose_bytes),
     .wclose_end         (wclose_end),
     .alloc_allowed      (writer_allowed),
     .alloc_id           (alloc_id),
@@ -284,7 +282,7 @@ module residency_control (
     .spare              (writer_spare),
     .entry_request      (entry_request[0]),
     .entry_address      (entry_address[7:0]),
-    .entry_data         (entry_data[16:0]),
+    .entry_data         (entry_data[10:0]),
     .entry_grant        (entry_grant[0]),
     .entry_pending      (writer_pending),
     .descriptor_request (descriptor_request[0]),
@@ -371,7 +369,7 @@ module residency_control (
     .stream_take        (stream_take),
     .entry_request      (entry_request[1]),
     .entry_address      (entry_address[15:8]),
-    .entry_data         (entry_data[33:17]),
+    .entry_data         (entry_data[21:11]),
     .entry_grant        (entry_grant[1]),
     .descriptor_request (descriptor_request[1]),
     .descriptor_write   (descriptor_write[1]),
@@ -448,7 +446,7 @@ module residency_control (
   );
 
   assign entry_write[2] = 1'b0;
-  assign entry_data[50:34] = '0;
+  assign entry_data[32:22] = '0;
   assign descriptor_write[2] = 1'b0;
   assign descriptor_data[113:76] = '0;
 
@@ -493,7 +491,7 @@ module residency_control (
   );
 
   assign entry_write[3] = 1'b0;
-  assign entry_data[67:51] = '0;
+  assign entry_data[43:33] = '0;
   assign descriptor_write[3] = 1'b0;
   assign descriptor_tag[19:15] = reader_tag;
   assign descriptor_data[151:114] = '0;

@@ -7,13 +7,13 @@ module segment_table #(
 
   // ENTRY PORT
   // Requests are held until granted, lowest index first. An entry is
-  // {15'b0, bytes[5:0], lines[3:0], end, link[5:0]}.
+  // {21'b0, lines[3:0], end, link[5:0]}.
   input  logic [USERS-1:0]    request,
   input  logic [USERS-1:0]    request_write,
   input  logic [8*USERS-1:0]  request_address,  // {slice, segment}
-  input  logic [17*USERS-1:0] request_data,
+  input  logic [11*USERS-1:0] request_data,
   output logic [USERS-1:0]    grant,
-  output logic [16:0]         read_data,        // the cycle after a read grant
+  output logic [10:0]         read_data,        // the cycle after a read grant
 
   // ALLOCATION, ONE A SLICE A CYCLE
   output logic [3:0]          alloc_ready,      // slice k has a free segment
@@ -34,7 +34,7 @@ module segment_table #(
   logic        enable;
   logic        write_enable;
   logic [7:0]  address;
-  logic [16:0] write_data;
+  logic [10:0] write_data;
   logic [31:0] macro_read;
 
   always_comb begin
@@ -55,7 +55,7 @@ module segment_table #(
       if (grant[u]) begin
         write_enable = request_write[u];
         address = request_address[8*u +: 8];
-        write_data = request_data[17*u +: 17];
+        write_data = request_data[11*u +: 11];
       end
     end
   end
@@ -67,33 +67,31 @@ module segment_table #(
     .enable       (enable),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   ({15'd0, write_data}),
+    .write_data   ({21'd0, write_data}),
     .read_data    (macro_read)
   );
 
-  assign read_data = macro_read[16:0];
+  assign read_data = macro_read[10:0];
 
   // FREE BITMAPS
   for (genvar k = 0; k < 4; k++) begin : g_slice
     logic [63:0] free_map;
     logic [5:0]  lowest;
-    logic        any;
     logic [63:0] taken;
     logic [63:0] returned;
     logic [6:0]  count;
 
     always_comb begin
-      any = 1'b0;
       lowest = '0;
       for (int s = 63; s >= 0; s--) begin
         if (free_map[s]) begin
-          any = 1'b1;
           lowest = 6'(s);
         end
       end
     end
 
-    assign taken = (alloc_take[k] && any) ? (64'd1 << lowest) : 64'd0;
+    // Every taker waits for a nonzero count, so the bitmap then has a free bit
+    assign taken = alloc_take[k] ? (64'd1 << lowest) : 64'd0;
     assign returned = (rfree_valid[k] ? (64'd1 << rfree_id[6*k +: 6]) : 64'd0)
                     | ((spill_free_valid && spill_free_slice == 2'(k)) ? (64'd1 << spill_free_id) : 64'd0);
 
@@ -132,7 +130,8 @@ module segment_table #(
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
         assert ((returned & free_map) == '0);
-        assert ((count != 7'd0) == any);
+        assert ((count != 7'd0) == (free_map != '0));
+        take_ready: assert (!alloc_take[k] || count != 7'd0);
         assert (!(rfree_valid[k] && spill_free_valid && spill_free_slice == 2'(k)
                   && rfree_id[6*k +: 6] == spill_free_id));
       end

@@ -91,7 +91,6 @@ module skb_top #(
   logic [3:0]    wclose_valid;
   logic [23:0]   wclose_id;
   logic [15:0]   wclose_lines;
-  logic [23:0]   wclose_bytes;
   logic [3:0]    wclose_end;
   logic [3:0]    rseg_valid;
   logic [23:0]   rseg_id;
@@ -109,7 +108,6 @@ module skb_top #(
   logic [3:0]    slice_wclose_valid;
   logic [23:0]   slice_wclose_id;
   logic [15:0]   slice_wclose_lines;
-  logic [23:0]   slice_wclose_bytes;
   logic [3:0]    slice_wclose_end;
   logic [3:0]    slice_rfree_valid;
   logic [23:0]   slice_rfree_id;
@@ -145,7 +143,6 @@ module skb_top #(
       .wclose_valid   (slice_wclose_valid[k]),
       .wclose_id      (slice_wclose_id[6*k +: 6]),
       .wclose_lines   (slice_wclose_lines[4*k +: 4]),
-      .wclose_bytes   (slice_wclose_bytes[6*k +: 6]),
       .wclose_end     (slice_wclose_end[k]),
       .rseg_valid     (rseg_valid[k]),
       .rseg_id        (rseg_id[6*k +: 6]),
@@ -174,7 +171,6 @@ module skb_top #(
     wclose_valid <= slice_wclose_valid;
     wclose_id <= slice_wclose_id;
     wclose_lines <= slice_wclose_lines;
-    wclose_bytes <= slice_wclose_bytes;
     wclose_end <= slice_wclose_end;
     rfree_valid <= slice_rfree_valid;
     rfree_id <= slice_rfree_id;
@@ -386,7 +382,6 @@ module skb_top #(
     .wclose_valid    (wclose_valid),
     .wclose_id       (wclose_id),
     .wclose_lines    (wclose_lines),
-    .wclose_bytes    (wclose_bytes),
     .wclose_end      (wclose_end),
     .rseg_valid      (rseg_valid),
     .rseg_id         (rseg_id),

@@ -23,7 +23,7 @@ module spill_engine (
   output logic          entry_request,
   output logic [7:0]    entry_address,
   input  logic          entry_grant,
-  input  logic [16:0]   entry_data,
+  input  logic [10:0]   entry_data,
 
   // FLITS
   output logic          flit_valid,

@@ -1,6 +1,8 @@
 // Environment of the chain writer under the slice rules, and the claim that an entry write
 // never arrives while two are queued and the port stores one.
-module writer_queue_check (
+module writer_queue_check #(
+  parameter int RESET_CYCLES = 1
+) (
   input logic        clk,
   input logic        open,
   input logic [4:0]  open_tag,
@@ -10,7 +12,9 @@ module writer_queue_check (
   input logic [3:0]  wclose_valid,
   input logic [23:0] wclose_id,
   input logic [15:0] wclose_lines,
+`ifdef FROZEN
   input logic [23:0] wclose_bytes,
+`endif
   input logic [3:0]  wclose_end,
   input logic [3:0]  alloc_allowed,
   input logic [23:0] alloc_id,
@@ -21,9 +25,17 @@ module writer_queue_check (
   input logic [5:0]  head_done_link
 );
 
-  // reset in the first cycle only
-  logic rst_n = 1'b0;
-  always_ff @(posedge clk) rst_n <= 1'b1;
+  // Reset for RESET_CYCLES cycles; the writer's own assertions wait for four low reset edges
+  logic [2:0] reset_count = 3'd0;
+  logic       rst_n;
+
+  assign rst_n = reset_count == 3'(RESET_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_count <= reset_count + 3'd1;
+    end
+  end
 
   logic        busy;
   logic [4:0]  tag;
@@ -37,7 +49,6 @@ module writer_queue_check (
   logic [7:0]  spare;
   logic        entry_request;
   logic [7:0]  entry_address;
-  logic [16:0] entry_data;
   logic [3:0]  entry_pending;
   logic        descriptor_request;
   logic [37:0] descriptor_data;
@@ -63,7 +74,9 @@ module writer_queue_check (
     .wclose_valid       (wclose_valid),
     .wclose_id          (wclose_id),
     .wclose_lines       (wclose_lines),
+`ifdef FROZEN
     .wclose_bytes       (wclose_bytes),
+`endif
     .wclose_end         (wclose_end),
     .alloc_allowed      (alloc_allowed),
     .alloc_id           (alloc_id),
@@ -73,7 +86,7 @@ module writer_queue_check (
     .spare              (spare),
     .entry_request      (entry_request),
     .entry_address      (entry_address),
-    .entry_data         (entry_data),
+    .entry_data         (),
     .entry_grant        (entry_request),
     .entry_pending      (entry_pending),
     .descriptor_request (descriptor_request),

@@ -49,12 +49,12 @@ The RTL was frozen at commit 4e0e2ec; the changes since then carry their reason 
 Open items and known weaknesses:
 
 - The top's IR drop is over its 2% share on both rails (`signoff/pending`): the split via stacks that cured M6.W.2 weakened the feed of the top's SRAMs, and each slice's current spreads along its M5 straps between M8 crossings 10 um apart. Denser SRAM straps and M8 at 5 um for each rail are the fixes in view.
-- Three pieces of RTL serve no function (review findings M1 to M3): the bytes-in-last-line field of a segment close, the chain writer's third queued entry and a redundant flag in the segment table. Their removal is decided and not yet applied, because it changes the slice's port and needs both levels signed off again. Three of the four surviving mutants sit in them.
-- The fourth surviving mutant (`requant_lanes.sv:148`) only opens a clock gate one cycle too many; the read path's unit bench catches it, and the sign-off bench, which may not look inside the design, does not.
+- The three pieces of RTL that served no function (review findings M1 to M3) are removed in the working RTL: the bytes-in-last-line field of a segment close, the chain writer's third queued entry and a redundant flag in the segment table. The slice's north edge has 6 pins fewer, so the layouts, sign-off runs and figures above, all of commit eca4d52, predate the removal, and both levels must be laid out and signed off again. Synthesized, the slice has 29,598 cells (10,448 flops) and the top 33,060 (11,078 flops), and both netlists are proved equal to the RTL.
+- With the removal the mutation check catches 29 of 30 (control draw 17 of 20). The one survivor of the main draw (`requant_lanes.sv:164`) only opens a clock gate one cycle too many, and no port shows it.
 - The interface gives 10 cycles from a head spill's last line to `enc_ready`, measured in the bench runs but not checked by the bench.
 - The top keeps about 6,000 hold cells on its input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`).
 - The slice's Liberty views are written for the functional mode only.
-- The CI run takes about 25 minutes, over its aim of 20, mostly in the mutation check.
+- The CI run takes about 26 minutes, over its aim of 20, mostly in the mutation check.
 
 ## Building
 
@@ -64,7 +64,7 @@ Everything that names the four design tools is in `tools/`.
 
 | command | result |
 |---|---|
-| `.ci/run` | the test command: model and unit tests, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks |
+| `.ci/run` | the test command: model and unit tests, proofs, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks |
 | `make synth` | synthesized netlists of both levels |
 | `make slice-gds slice-views` | routed slice, its GDS, LEF and Liberty views |
 | `make top-gds` | routed top and its GDS |
@@ -72,7 +72,8 @@ Everything that names the four design tools is in `tools/`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, with a manifest |
 | `make unit-size` | cells and flops of each unit, synthesized and routed |
 | `make model` | the Murphi models of the residency protocol (outside CI) |
-| `tests/formal/run.sh` | the proofs behind review findings M1 to M3 (outside CI, needs sby and Yosys) |
+| `make formal` | the proofs behind review findings M1 to M3 on the RTL of the freeze, taken from git, and of the assertions that replaced that logic (needs sby and Yosys) |
+| `make formal-fails` | the same assertion proofs on mutated RTL, which must fail |
 
 `build/` holds every result and is not part of the repository.
 
