@@ -255,16 +255,33 @@ ROUTED_NETLISTS := $(SLICE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 .PHONY: signoff signoff-slice signoff-top own-checks
 signoff: signoff-slice signoff-top own-checks
 
+# SIGNOFF_FLAGS takes --record, which writes the figures to runs/signoff.csv,
+# and --release, which applies the release bars
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
+
 signoff-slice: slice-gds slice-views
-	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/skb_slice
+	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_slice
 
 signoff-top: top-gds signoff-slice
-	signoff run signoff/skb_top.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/skb_top
+	signoff run signoff/skb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_top
 
 own-checks: top-gds slice-gds
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE)/synth.v $(SLICE_LAYOUT)/final.v
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram*' --macro skb_slice $(TOP)/synth.v $(TOP_LAYOUT)/final.v
-	$(MAKE) check-floorplan-routed scan-shift xcheck ci-unit flat-timing
+	$(MAKE) check-floorplan-routed check-slice-feed scan-shift xcheck ci-unit flat-timing
+
+# The slice's IR check is fed where the top's M8 straps cross its M5 straps:
+# its table in signoff/skb_slice.toml must match the routed top
+.PHONY: check-slice-feed check-slice-feed-fails
+check-slice-feed: $(TOP_LAYOUT)/final.odb $(SLICE_LAYOUT)/skb_slice.lef
+	python3 scripts/slice_feed.py --def $(TOP_LAYOUT)/final.def --lef $(SLICE_LAYOUT)/skb_slice.lef --check signoff/skb_slice.toml
+
+# A table with one feed point moved must fail
+check-slice-feed-fails: $(TOP_LAYOUT)/final.odb $(SLICE_LAYOUT)/skb_slice.lef
+	@mkdir -p $(BUILD)/checks
+	sed '0,/\["M5", \([0-9.]*\), \([0-9.]*\)\]/s//["M5", \1, 0.5]/' signoff/skb_slice.toml > $(BUILD)/checks/moved_feed.toml
+	! python3 scripts/slice_feed.py --def $(TOP_LAYOUT)/final.def --lef $(SLICE_LAYOUT)/skb_slice.lef --check $(BUILD)/checks/moved_feed.toml
 
 # The floorplan check again, on the routed layouts with fill left out
 .PHONY: check-floorplan-routed

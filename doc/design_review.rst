@@ -238,6 +238,16 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - serious
      - The top's repairs before routing keep 10 ps in hand.
      - ``signoff run --only slack,electrical`` on the top (+9.0 ps)
+   * - C7
+     - With each slice drawing the power of its own run, the top's IR check read 2.09% on VDD and 2.53% on VSS against its 2% (``top-route-6``). The check places a hardened slice's whole current where its supply pins are centred, so the current runs along the slice's M5 straps to the nearest M8 crossing of its rail, up to 5 um away with M8 at 10 um a rail. The descriptor SRAM showed the same at its M4 pins.
+     - serious
+     - M8 at 5 um a rail over the whole die, 1.44 um wide because wide M8 needs 1 um of spacing, and 9 rows of cuts in each via stack. The slice's feed table follows the new crossings, written by ``scripts/slice_feed.py`` and compared with the routed top by ``make check-slice-feed``.
+     - top IR check (1.51% VDD, 1.53% VSS on the trial layout ``top-grid-6``), slice IR check at the new feed points (0.24% VDD, 0.21% VSS); DRC of the top
+   * - C8
+     - The router's own extraction and OpenROAD's extractor, which sign-off uses, gave single nets from 0.64 to 1.34 times each other's capacitance. A path repaired on the router's figures met there and missed by 33 ps at sign-off (``top-grid-5``).
+     - serious
+     - The top's ECO stage writes the routed layout as DEF, extracts it with OpenROAD as sign-off does, repairs, routes, and then extracts, repairs and routes once more.
+     - ``signoff run --only slack,electrical,clocks`` on the top (``top-grid-6``: +3.5 ps setup, the flow's own figure +0.5 ps)
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)

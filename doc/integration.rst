@@ -77,15 +77,16 @@ Supplies
 
 The block has one supply net ``VDD`` and one ground net ``VSS``, both as M9 pins over the whole height of the core (1.07 to 247.33 um).
 
-=====  ====  ======  =====  ==================================================================
-layer  rail  width   pitch  position
-=====  ====  ======  =====  ==================================================================
-M9     VDD   2.0 um  25 um  21 straps, centres at x = 19.83 + 25k um
-M9     VSS   2.0 um  25 um  22 straps, centres at x = 7.33 + 25k um
-M8     each  2.0 um  10 um  horizontal, 5 um apart in turn, centres from y = 3.58 to 243.58 um
-=====  ====  ======  =====  ==================================================================
+=====  ====  =======  =====  ============================================
+layer  rail  width    pitch  position
+=====  ====  =======  =====  ============================================
+M9     VDD   2.0 um   25 um  21 straps, centres at x = 19.83 + 25k um
+M9     VSS   2.0 um   25 um  22 straps, centres at x = 7.33 + 25k um
+M8     VSS   1.44 um  5 um   49 horizontal straps, centres at y = 2.33 + 5k um
+M8     VDD   1.44 um  5 um   49 horizontal straps, centres at y = 4.83 + 5k um
+=====  ====  =======  =====  ============================================
 
-The M8 straps cross the slices at 10 um for each rail, with via stacks to every slice M5 strap, and the slice's own drop analysis is fed at those crossings.
+The M8 straps cross the slices at 5 um for each rail, with via stacks to every slice M5 strap, and the slice's own drop analysis is fed at those crossings.
 
 The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
 The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.

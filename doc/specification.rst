@@ -407,7 +407,8 @@ Layers and power
 - The top routes signals on M1 to M7, and its grid straps on M8 and M9 with via stacks down to the slice pins.
 - Each rail is fed at bumps on a 50 um pitch, each feeding the M9 straps under its pad.
 - The 3% static IR budget is split into 2% for the top and 1% for a slice, because the drops of the two levels add.
-- Over the slices the top's M8 straps have a 10 um pitch for each rail, with via stacks to every slice M5 strap they cross.
+- Over the slices the top's M8 straps have a 5 um pitch for each rail, with via stacks to every slice M5 strap they cross.
+  The plan's 10 um pitch left the top over its 2% share once each slice drew its own power (design review C7).
   The slice's own IR run is fed at exactly those crossings, so its 1% includes the spreading along M5 (design review R10).
 - A ``fakeram_256x64`` draws 3.5 mW and a top macro 1 mW.
   In the top's IR run each slice draws the power of its own sign-off run, which is the default for a hardened block, at its M5 supply pins.

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The M5 straps are the slice's supply pins. The top feeds them only where
-# its M8 straps cross, every 10 um of each rail.
+# its M8 straps cross, every 5 um of each rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins

@@ -10,11 +10,17 @@ layout::open_stage 9_route 0 $repair_corners
 # the reference register at FF than extraction does. Hold padding on the
 # pass-through inputs then costs setup at SS, so the routed top is timed
 # again on its extracted wires and repaired here.
+#
+# The router's own extraction gave single nets up to 30% more or less
+# capacitance than OpenROAD's extractor, which sign-off uses, and a repaired
+# path met here and missed at sign-off by 33 ps. So the layout is written as
+# DEF and extracted by OpenROAD as sign-off does it.
 proc layout::time_extracted {name} {
-  variable platform
   variable results
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/$name.spef
+  write_def $results/$name.def
+  set ::env(EXTRACT_DEF) $results/$name.def
+  set ::env(EXTRACT_SPEF) $results/$name.spef
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/common/extract_def.tcl > $results/logs/extract_$name.log 2>@1
   read_spef $results/$name.spef
   read_constraints
   set_propagated_clock [all_clocks]
@@ -105,11 +111,31 @@ puts "eco: [expr {[layout::instance_count] - $before}] cells added"
 
 # ROUTE AGAIN
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $layout::reports/eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-set file [open $layout::reports/eco_drc.rpt]
-puts "route: [regexp -all -line {^violation type:} [read $file]] markers left"
-close $file
+proc layout::route_again {report} {
+  upvar bottom_layer bottom_layer top_layer top_layer
+  detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set file [open $report]
+  puts "route: [regexp -all -line {^violation type:} [read $file]] markers left"
+  close $file
+}
+layout::route_again $layout::reports/eco_drc.rpt
+
+# SECOND ROUND
+# The repaired nets were timed on estimated wires. They are extracted once
+# more, and what misses a margin then is repaired and routed again.
+layout::time_extracted 11_extracted
+layout::report_stage 11_extracted $repair_corners
+set before [layout::instance_count]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $layout::reports/eco2_congestion.rpt
+puts "eco: [expr {[layout::instance_count] - $before}] cells added in the second round"
+layout::route_again $layout::reports/eco2_drc.rpt
 
 # FILLERS
 # Plain fillers only, because decap cells beside routed wires can break the

@@ -9,8 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 runs at 10 um for each rail over the whole die, so every slice is fed
+# M8 runs at 5 um for each rail over the whole die, so every slice is fed
 # at the crossings that its own drop analysis assumes. M9 carries the bumps.
+# The IR check puts a hardened slice's whole current where its supply pins
+# are centred, and at 10 um a rail the spread along the slice's M5 straps
+# to the next crossing alone took the top past its 2%. Straps of M8 that
+# are 1 um wide or more need 1 um between them, hence 1.44 um straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
@@ -25,18 +29,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Wider cut pitches than the defaults, whose via arrays break the spacing
 # rules of V6 and V8. An M6 shape may be at most 640 nm tall, and one via
-# array under a 2 um M8 strap would give it the strap's height, so every
-# row of cuts gets an M6 pad of its own. These pads are wider than a
-# minimum wire and need 72 nm between them, hence rows at 0.128 um. M7
-# stays whole, because the 2 um M8 takes no single cut from below, and its
-# V7 array is held to 13 rows so that each V7 sits on a V6 row and has M7
+# array under an M8 strap would give it the strap's height, so every row
+# of cuts gets an M6 pad of its own. These pads are wider than a minimum
+# wire and need 72 nm between them, hence rows at 0.128 um. M7 stays
+# whole, because the wide M8 takes no single cut from below, and its V7
+# array is held to 9 rows so that each V7 sits on a V6 row and has M7
 # beyond it at both ends.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
 define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 9
 
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells [list $descriptor_master $segment_master] -voltage_domains CORE \
@@ -48,7 +52,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # so the SRAMs get M5 straps of their own at a finer pitch, stacked to M8
 add_pdn_stripe -grid sram -layer M5 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] \
   -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 13
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.128 0.128} -split_cuts {M6 0.128} -max_rows 9
 
 pdngen
 layout::check_supplies -floorplanning

@@ -43,8 +43,8 @@ set strap_width 0.12
 set strap_pitch 5.4
 set strap_offset 2.7
 set sram_strap_pitch 2.16
-set feed_strap_width 2.0
-set feed_strap_pitch 10.0
+set feed_strap_width 1.44
+set feed_strap_pitch 5.0
 set bump_strap_width 2.0
 set bump_strap_pitch 25.0
 
