@@ -255,8 +255,7 @@ ROUTED_NETLISTS := $(SLICE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 .PHONY: signoff signoff-slice signoff-top own-checks
 signoff: signoff-slice signoff-top own-checks
 
-# SIGNOFF_FLAGS takes --record, which writes the figures to runs/signoff.csv,
-# and --release, which applies the release bars
+# SIGNOFF_FLAGS takes --record, which writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
 
@@ -265,6 +264,14 @@ signoff-slice: slice-gds slice-views
 
 signoff-top: top-gds signoff-slice
 	signoff run signoff/skb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_top
+
+# RELEASE
+# The release bars at each level, with the figures compared against the
+# record in runs/signoff.csv, which a run of make signoff wrote
+.PHONY: release
+release: slice-gds slice-views top-gds
+	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_slice.release
+	signoff run signoff/skb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_top.release
 
 own-checks: top-gds slice-gds
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE)/synth.v $(SLICE_LAYOUT)/final.v

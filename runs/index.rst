@@ -211,3 +211,33 @@ A dash means that the stage does not give the figure.
      - 0 (router)
      - -
      - ``closure.rst``
+   * - top-grid-5
+     - skb_top
+     - as top-route-6 with M8 at 5 um a rail (1.44 um straps, 9 rows of cuts); slack and electrical checks
+     - -33.0
+     - -33.0
+     - +6.5
+     - not read
+     - -
+     - -
+     - ``top_ir.rst``
+   * - slice-ir-2
+     - skb_slice
+     - slice of slice-route-3 fed at the 836 crossings a rail of top-grid-5; IR check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_ir.rst``
+   * - top-grid-6
+     - skb_top
+     - top-grid-5 with the ECO on OpenROAD's extraction and a second round; slack, electrical and DRC checks
+     - +3.5
+     - 0
+     - +6.5
+     - not read
+     - 0 (281 of 1,404 windows)
+     - -
+     - ``top_ir.rst``

@@ -18,7 +18,8 @@ With M8 at 10 um for each rail, the VSS node sat 3.3 um from one crossing and 6.
 All four slices read the same 17.7 mV, so the drop was the grid's geometry and not a local weakness.
 The descriptor SRAM's 14.6 mV on VDD had the same form, its current spreading from the centre of its M4 pins to the M8 straps above.
 
-We took three earlier attempts at this miss from the closure record: M5 straps over the top SRAMs at 1.08 um (1.80% on VDD at ``top-drc-1``, but a slew miss of 6 ps on ``top-grid-4``), and the same grid with one cut column on the slice straps, neither of which reached VSS.
+Two earlier attempts are in the closure record (``closure.rst``): M5 straps over the top SRAMs at 1.08 um, which gave 1.80% on VDD at ``top-drc-1`` but a slew miss of 6 ps at ``top-grid-4``, and one cut column on the slice straps at ``top-grid-4``.
+Neither reached the VSS drop at the slices.
 
 Fix
 ---

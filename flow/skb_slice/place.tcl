@@ -18,6 +18,24 @@ layout::buffer_scan_enable $enable_pins
 # Every port that switches gets a buffer of its own, so no port meets logic
 buffer_ports -inputs -outputs
 
+# The output buffers drive the top's wires across the slice to its
+# repeaters, 25 to 30 fF. Hold repair sized some of them into delay cells
+# that may drive 23 fF, so they stay as they are, and hold cells go in
+# front of them.
+set output_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr output_buffers
+    }
+  }
+}
+puts "ports: $output_buffers output buffers kept from sizing"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
