@@ -163,8 +163,10 @@ ci-unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_arithmetic.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_queue_overflow.sh
 
+CI_CORES ?= $(shell nproc)
+
 ci-bench:
-	signoff run signoff/skb_top.toml --only lock,design,bench,coverage$(CI_MUTANTS) -j 4 --out $(BUILD)/signoff/skb_top.ci
+	signoff run signoff/skb_top.toml --only lock,design,bench,coverage$(CI_MUTANTS) -j $(CI_CORES) --out $(BUILD)/signoff/skb_top.ci
 	signoff run signoff/skb_slice.toml --only lock,design -j 4 --out $(BUILD)/signoff/skb_slice.ci
 
 ci-slice-place: check-floorplan-slice

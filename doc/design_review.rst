@@ -248,6 +248,11 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - serious
      - The top's ECO stage writes the routed layout as DEF, extracts it with OpenROAD as sign-off does, repairs, routes, and then extracts, repairs and routes once more.
      - ``signoff run --only slack,electrical,clocks`` on the top (``top-grid-6``: +3.5 ps setup, the flow's own figure +0.5 ps)
+   * - C9
+     - After the slice was laid out again, its hold repair had sized output port buffers into ``HB1xp67`` delay cells, whose pins may drive 23 fF. The top's wires from those pins across the slice to its repeaters load them with 25 to 30 fF, and the top's electrical check failed 749 pins on slew (0.546 ns at SS against 0.32).
+     - serious
+     - The slice's 429 output buffers are kept from sizing once they are inserted, so hold cells go in front of them.
+     - ``signoff run --only slack,electrical`` at both levels
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)
