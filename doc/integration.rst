@@ -5,7 +5,7 @@ The skip buffer is handed to chip integration as one hard block, ``skb_top``, 53
 The chip sees the top's outline, pins, supply straps and timing model.
 The slice's views come along for flat timing and for checks that look inside the block.
 
-The figures below are from the routed top of run ``top-route-4`` (the supply grid of commit bedd566) and the routed slice of run ``slice-route-1``, whose views the top reads.
+The figures below are from the routed top of run ``top-route-7`` and the routed slice of run ``slice-route-4``, whose views the top reads, both from the clean build of commit 2e89220 that is release 1.0.
 Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 Pins
@@ -91,7 +91,7 @@ The M8 straps cross the slices at 5 um for each rail, with via stacks to every s
 The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
 The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.
 The chip's own grid and bumps therefore have to hold the M9 straps of the block at the supply, and any drop before them comes out of the chip's share.
-The top's IR run of ``top-route-4`` gave 1.86% on VDD and 1.19% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run.
+The top's IR run of ``top-route-7`` gave 1.50% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on each rail.
 
 Scan
 ----
@@ -102,14 +102,14 @@ Shift mode holds ``scan_en`` at 1 and shifts at 100 MHz on both clocks.
 ================  ===========  =====  ==============  =====================================================
 chains            clock        count  length (flops)  ports
 ================  ===========  =====  ==============  =====================================================
-top, 0 to 18      ``clk``      19     584             ``scan_in[i]``, ``scan_out[i]``
+top, 0 to 18      ``clk``      19     578 or 579      ``scan_in[i]``, ``scan_out[i]``
 top, 19           ``reg_clk``  1      78              ``scan_in[19]``, ``scan_out[19]``
-slice k, chain i  ``clk``      80     523 or 524      ``scan_in[20 + 20k + i]``, ``scan_out[20 + 20k + i]``
+slice k, chain i  ``clk``      80     522 or 523      ``scan_in[20 + 20k + i]``, ``scan_out[20 + 20k + i]``
 ================  ===========  =====  ==============  =====================================================
 
 The flops of ASAP7's scan cell have only an inverted output, so a chain may invert its data.
-The top's chains keep their polarity.
-In each slice, chains 0, 2, 5, 7, 10, 12, 15 and 17 hold 523 flops and invert, and the other twelve hold 524 and keep their polarity.
+At the top, chain 0 holds 578 flops and keeps its polarity, chains 1 to 18 hold 579 and invert, and chain 19 keeps its polarity.
+In each slice, chains 2, 4, 7, 9, 12, 14, 17 and 19 hold 523 flops and invert, and the other twelve hold 522 and keep their polarity.
 ``skb_top_chains.tsv`` and ``skb_slice_chains.tsv`` in the hand-off list every chain with its first and last flop.
 
 Hand-off views
@@ -119,9 +119,9 @@ Hand-off views
 
 - ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes.
 - ``skb_slice``: the same views, and the boundary constraints of each mode that its timing models were written from.
-- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 0.9% of the slice and 8.1% of the top).
+- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 2.7% of the slice and 7.0% of the top).
 - ``MANIFEST.tsv``: the sha256 of every file, with the commit and run it came from.
 
 The hand-off constraints are written out from the routed layout and name no file of the build machine.
 The SRAM macros have no layout in the GDS and a typical timing view only.
-The block is not signed off, and its open items stand in ``signoff/pending``.
+Both levels are signed off (release 1.0), and the project's open items stand in ``signoff/pending``.

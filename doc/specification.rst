@@ -259,31 +259,31 @@ Size
 
 The requirements gave 26,000 cells a slice and 17,000 of the top's own as estimates.
 Both levels came out larger, and the tables below give the size of each unit as built.
-The synthesized figures are from the netlists of commit 68eb617 (slice) and defdec1 (top), the routed ones from runs ``slice-route-1`` and ``top-route-4``, counted by ``make unit-size`` (``scripts/unit_size.py``).
+The synthesized and routed figures are from the clean build of commit 2e89220 (runs ``slice-route-4`` and ``top-route-7``), counted by ``make unit-size`` (``scripts/unit_size.py``).
 A cell is counted in the unit whose instance path its name begins with.
 Cells that the layout flow adds have names of their own and are counted by kind, and taps and row ends are left out.
 
 =======================================  ===========  ======  ======  ======
 unit (instance)                          synthesized  flops   routed  flops
 =======================================  ===========  ======  ======  ======
-``ingress`` (``u_ingress``)              4,603        2,483   4,591   2,483
-``compressor`` (``u_compressor``)        1,853        508     1,822   508
-``line_packer`` (``u_packer``)           3,589        1,078   3,536   1,078
-``bank_control`` (``u_banks``)           1,904        520     1,836   520
-``read_sequencer``                       216          68      198     68
-``line_unpacker``                        7,359        2,376   7,283   2,376
-``expander``                             2,210        645     2,078   645
-``requant_lanes``                        4,093        843     3,929   843
-``egress``                               411          262     409     262
-``slice_control`` (``u_control``)        3,500        1,689   3,472   1,689
-slice glue and the 8 SRAMs               35           0       20      0
-clock tree                                                    783
-hold buffers                                                  3,922
-timing and slew repair                                        1,249
-logic remapped by repair                                      253
-port buffers                                                  1,022
+``ingress`` (``u_ingress``)              4,581        2,483   4,565   2,483
+``compressor`` (``u_compressor``)        1,811        508     1,777   508
+``line_packer`` (``u_packer``)           3,490        1,060   3,465   1,060
+``bank_control`` (``u_banks``)           1,905        520     1,866   520
+``read_sequencer``                       217          68      209     68
+``line_unpacker``                        7,356        2,376   7,305   2,376
+``expander``                             2,212        645     2,084   645
+``requant_lanes``                        4,100        843     3,926   843
+``egress``                               412          262     410     262
+``slice_control`` (``u_control``)        3,479        1,683   3,453   1,683
+slice glue and the 8 SRAMs               35           0       41      0
+clock tree                                                    405
+hold buffers                                                  2,066
+timing and slew repair                                        1,324
+logic remapped by repair                                      160
+port buffers                                                  1,017
 scan enable tree and scan port buffers                        546
-total                                    29,773       10,472  36,949  10,472
+total                                    29,598       10,448  34,619  10,448
 =======================================  ===========  ======  ======  ======
 
 The four read units stand under ``u_read``.
@@ -291,41 +291,41 @@ The four read units stand under ``u_read``.
 ==============================================  ===========  ======  ======  ======
 unit (instance)                                 synthesized  flops   routed  flops
 ==============================================  ===========  ======  ======  ======
-``stream_control``                              4,483        2,188   4,450   2,188
-``dma_link``                                    8,114        4,103   7,993   4,103
-``passthrough``                                 2,112        1,056   1,965   1,056
+``stream_control``                              4,481        2,188   4,450   2,188
+``dma_link``                                    8,769        4,103   8,653   4,103
+``passthrough``                                 2,112        1,056   1,976   1,056
 ``register_port`` and the reset synchronizer    177          177     177     177
-``residency_control``, own logic                7,894        473     7,410   473
-``lifetime_table`` (``u_lifetime``)             3,265        1,248   3,087   1,248
-``descriptor_table`` (``u_descriptor``)         63           0       70      0
-``segment_table`` (``u_segment``)               2,010        284     1,793   284
-``eviction_search`` (``u_eviction``)            1,201        54      1,095   54
-``prefetch_scheduler`` (``u_prefetch``)         1,752        86      1,614   86
-chain writer, chain reader, spill and refetch   1,393        1,393   1,393   1,393
-top glue, 4 slices and 2 SRAMs                  697          112     542     112
-clock tree                                                           515
-hold buffers                                                         9,428
-repeaters of the slice and crossing nets                             7,692
-timing and slew repair                                               2,017
-logic remapped by repair                                             728
-port buffers                                                         2,909
+``residency_control``, own logic                7,229        473     6,830   473
+``lifetime_table`` (``u_lifetime``)             3,228        1,248   2,954   1,248
+``descriptor_table`` (``u_descriptor``)         59           0       65      0
+``segment_table`` (``u_segment``)               1,777        284     1,727   284
+``eviction_search`` (``u_eviction``)            1,382        54      921     54
+``prefetch_scheduler`` (``u_prefetch``)         1,877        86      1,461   86
+chain writer, chain reader, spill and refetch   1,321        1,321   1,321   1,321
+top glue, 4 slices and 2 SRAMs                  648          88      513     88
+clock tree                                                           744
+hold buffers                                                         6,975
+repeaters of the slice and crossing nets                             7,656
+timing and slew repair                                               2,878
+logic remapped by repair                                             1,198
+port buffers                                                         2,919
 scan enable tree and scan port buffers                               546
-total                                           33,161       11,174  55,424  11,174
+total                                           33,060       11,078  53,964  11,078
 ==============================================  ===========  ======  ======  ======
 
 The table units stand under ``u_residency_control``, whose own logic also counts the receive data gate.
 
 The differences have these causes:
 
-- Flops dominate the size at both levels, about 10,500 a slice and 11,200 at the top, against the 4,950 a slice that the plan named before FIFOs and control (runs table, trial synthesis).
+- Flops dominate the size at both levels, about 10,400 a slice and 11,100 at the top, against the 4,950 a slice that the plan named before FIFOs and control (runs table, trial synthesis).
   Every ASAP7 flop has only an inverted output, so about 5,300 of a slice's synthesized cells are inverters (runs table, trial synthesis).
 - Scan costs no cell in the units, because every flop is swapped one for one for a scan flop.
-  It adds the scan enable tree and the buffers of the scan ports, 546 cells at each level, and many of the hold buffers.
-- Hold buffers are the largest addition: 3,922 in a slice, at the SRAM inputs, on the scan links between neighbouring flops and on the south inputs, whose budget leaves no hold margin, and 9,428 at the top, mostly on scan links and on the pass-through registers of the west column (run record *Top closure*).
-- The top's repeaters are fixed by the floorplan: 4,224 on the pass-through crossing, 2,312 at the slices' north pins, and 1,156 more on the nets of slices 0 and 3 that cross slices 1 and 2.
-- The clock trees add 783 buffers in a slice and 515 at the top, and port buffers 1,022 and 2,909.
-- Inside the units, timing repair resizes and restructures logic, so the units lose 1 to 10% of their cells.
-  The cells that repair rebuilds lose their unit's name and are counted apart (253 and 728).
+  It adds the scan enable tree and the buffers of the scan ports, 546 cells at each level, and some of the hold buffers.
+- Hold buffers are the largest addition: 2,066 in a slice, at the SRAM inputs, on the south inputs, whose budget leaves no hold margin, and in front of the output buffers, and 6,975 at the top, most of them on input ports, whose minimum delay of 0 is counted from the mean clock arrival (run record *Hold repair*).
+- The top's repeaters are fixed by the floorplan: 4,224 on the pass-through crossing, 2,288 at the slices' north pins, and 1,144 more on the nets of slices 0 and 3 that cross slices 1 and 2.
+- The clock trees add 405 buffers in a slice and 744 at the top, and port buffers 1,017 and 2,919.
+- Inside the units, timing repair resizes and restructures logic, so the units lose up to a third of their cells (the eviction search) and mostly 1 to 10%.
+  The cells that repair rebuilds lose their unit's name and are counted apart (160 and 1,198).
 
 Floorplan
 ---------

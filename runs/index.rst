@@ -241,3 +241,23 @@ A dash means that the stage does not give the figure.
      - 0 (281 of 1,404 windows)
      - -
      - ``top_ir.rst``
+   * - slice-route-4
+     - skb_slice
+     - clean build of commit 2e89220 (RTL without the dead logic of M1 to M3, output buffers kept from sizing), routed, GDS, whole sign-off with the record written: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.4
+     - not read
+     - 0
+     - 5,896
+     - ``release.rst``
+   * - top-route-7
+     - skb_top
+     - clean build of commit 2e89220 (M8 at 5 um a rail, ECO on OpenROAD's extraction), routed, GDS, whole sign-off with the record written: SIGNOFF PASS
+     - +14.0
+     - 0
+     - +7.2
+     - not read
+     - 0 (281 of 1,404 windows)
+     - -
+     - ``release.rst``
