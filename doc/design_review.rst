@@ -242,17 +242,22 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - With each slice drawing the power of its own run, the top's IR check read 2.09% on VDD and 2.53% on VSS against its 2% (``top-route-6``). The check places a hardened slice's whole current where its supply pins are centred, so the current runs along the slice's M5 straps to the nearest M8 crossing of its rail, up to 5 um away with M8 at 10 um a rail. The descriptor SRAM showed the same at its M4 pins.
      - serious
      - M8 at 5 um a rail over the whole die, 1.44 um wide because wide M8 needs 1 um of spacing, and 9 rows of cuts in each via stack. The slice's feed table follows the new crossings, written by ``scripts/slice_feed.py`` and compared with the routed top by ``make check-slice-feed``.
-     - top IR check (1.51% VDD, 1.53% VSS on the trial layout ``top-grid-6``), slice IR check at the new feed points (0.24% VDD, 0.21% VSS); DRC of the top
+     - top IR check of ``top-route-7`` (1.50% VDD, 1.52% VSS), slice IR check of ``slice-route-4`` at the new feed points (0.24% on each rail); DRC of both runs; ``make check-slice-feed``
    * - C8
      - The router's own extraction and OpenROAD's extractor, which sign-off uses, gave single nets from 0.64 to 1.34 times each other's capacitance. A path repaired on the router's figures met there and missed by 33 ps at sign-off (``top-grid-5``).
      - serious
      - The top's ECO stage writes the routed layout as DEF, extracts it with OpenROAD as sign-off does, repairs, routes, and then extracts, repairs and routes once more.
-     - ``signoff run --only slack,electrical,clocks`` on the top (``top-grid-6``: +3.5 ps setup, the flow's own figure +0.5 ps)
+     - slack check of the top (``top-grid-6``: +3.5 ps setup, the flow's own figure +0.5 ps; ``top-route-7``: +14.0 ps)
    * - C9
      - After the slice was laid out again, its hold repair had sized output port buffers into ``HB1xp67`` delay cells, whose pins may drive 23 fF. The top's wires from those pins across the slice to its repeaters load them with 25 to 30 fF, and the top's electrical check failed 749 pins on slew (0.546 ns at SS against 0.32).
      - serious
      - The slice's 429 output buffers are kept from sizing once they are inserted, so hold cells go in front of them.
-     - ``signoff run --only slack,electrical`` at both levels
+     - electrical check at both levels (``slice-route-4``, ``top-route-7``)
+   * - C10
+     - Flat timing of the clean build puts a slice's egress register 50.2 ps before the mean clock arrival of the block's port registers at SS (at most 47.2), while each level alone passes sign-off's port skew check. The top balances its tree to its own registers and takes the slices' clock pins as sinks, so the slices' insertion delay is not part of the balance.
+     - minor (3 ps over the bar, flat only)
+     - None in release 1.0; the row in ``signoff/pending`` keeps it open. The fix in view is to delay the slices' clock pins at the top by about 10 ps after the tree and to repair the slice-to-top paths' hold, which needs the top signed off again.
+     - ``make flat-timing`` on ``top-route-7``
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)
