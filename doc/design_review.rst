@@ -272,4 +272,4 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - ``any`` in the segment table's take (``segment_table.sv:89``) repeats what the takers already test: both the writer and the refetch engine take a segment only while the slice's free count is nonzero, and the count is the bitmap's population.
      - minor (a 64-input OR a slice)
      - Applied: the take uses ``alloc_take`` alone. The assertion ``take_ready`` checks that a take comes only with a nonzero count, and the population check compares the count with the bitmap.
-     - ``make formal``: a take waits for a nonzero free count in every state of the residency control, on the RTL of the freeze and as ``take_ready`` on the current RTL; ``make formal-fails`` (the assertion fails with a refetch that ignores the count); that the count equals the bitmap's population was not proved (undecided after 10 minutes) and rests on the table's assertion ``(count != 0) == (free_map != 0)`` in every bench run
+     - ``make formal``: a take waits for a nonzero free count in every state of the residency control, on the RTL of the freeze and as ``take_ready`` on the current RTL. Induction proves on both RTLs, for all four slices at 64 segments, that each slice's count equals its bitmap's population and that a take finds a free bit. The proof assumes that a take waits for a nonzero count and that a segment is freed only while it is held, never by both free paths in one cycle; the checker follows the population in a tree of group counts, each checked against its two children. ``make formal-fails``: the take assertion fails with a refetch that ignores the count, and the count proof fails with a free that leaves the count as it was. The two free rules are not proved; they rest on the table's assertions in every bench run.

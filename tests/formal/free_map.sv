@@ -1,13 +1,7 @@
-// Segment table under the rules its users keep: a segment is taken only while the slice counts a free
-// one, and freed only while it is held. The claim is that the bitmap then has a free bit whenever a
-// segment is taken, so the test of any in the take adds nothing. The slices are copies of one
-// generate block, so slice 0 is checked.
+// Free count of each slice of the segment table against its bitmap, under the rules that its users keep.
 module free_map_check (
   input logic        clk,
-  input logic [3:0]  request,
-  input logic [3:0]  request_write,
-  input logic [31:0] request_address,
-  input logic [67:0] request_data,
+  input logic        rst_n,
   input logic [3:0]  alloc_take,
   input logic [3:0]  rfree_valid,
   input logic [23:0] rfree_id,
@@ -16,48 +10,132 @@ module free_map_check (
   input logic [5:0]  spill_free_id
 );
 
-  logic rst_n = 1'b0;
-  always_ff @(posedge clk) rst_n <= 1'b1;
+  logic [3:0] alloc_ready;
 
-  logic [3:0]  grant;
-  logic [16:0] read_data;
-  logic [3:0]  alloc_ready;
-  logic [23:0] alloc_id;
-  logic [27:0] free_count;
-
+  // The entry port holds no state and reaches no bitmap, so it is left open
   segment_table #(
     .USERS (4)
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
-    .request          (request),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_data     (request_data),
-    .grant            (grant),
-    .read_data        (read_data),
+    .request          (),
+    .request_write    (),
+    .request_address  (),
+    .request_data     (),
+    .grant            (),
+    .read_data        (),
     .alloc_ready      (alloc_ready),
-    .alloc_id         (alloc_id),
+    .alloc_id         (),
     .alloc_take       (alloc_take),
     .rfree_valid      (rfree_valid),
     .rfree_id         (rfree_id),
     .spill_free_valid (spill_free_valid),
     .spill_free_slice (spill_free_slice),
     .spill_free_id    (spill_free_id),
-    .free_count       (free_count)
+    .free_count       ()
   );
 
+  // RESET FIRST
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic [63:0] free_map;
+    logic [63:0] taken;
+    logic [6:0]  count;
+    logic        rfree;
+    logic        spill_free;
+
+    assign free_map = dut.g_slice[k].free_map;
+    assign taken = dut.g_slice[k].taken;
+    assign count = dut.g_slice[k].count;
+    assign rfree = rfree_valid[k];
+    assign spill_free = spill_free_valid && spill_free_slice == 2'(k);
+
+    // USERS' RULES
     always_comb begin
       if (rst_n) begin
         assume (!alloc_take[k] || alloc_ready[k]);
-        assume ((dut.g_slice[k].returned & dut.g_slice[k].free_map) == '0);
-        assume (!(rfree_valid[k] && spill_free_valid && spill_free_slice == 2'(k)
-                  && rfree_id[6*k +: 6] == spill_free_id));
-        if (k == 0) begin
-          assert (dut.g_slice[k].count == 7'($countones(dut.g_slice[k].free_map)));
-          assert (!alloc_take[k] || dut.g_slice[k].any);
+        assume ((dut.g_slice[k].returned & free_map) == '0);
+        assume (!(rfree && spill_free && rfree_id[6*k +: 6] == spill_free_id));
+      end
+    end
+
+    // POPULATION TREE
+    // Node j of a level counts the free segments j*2^level to
+    // (j+1)*2^level-1 and follows the takes and frees that land there. Each
+    // node is checked against the sum of its two children, so that every
+    // induction step is a small sum. Checked as one sum over the bitmap, the
+    // induction step was still undecided after ten minutes.
+    for (genvar level = 1; level <= 6; level++) begin : g_level
+      for (genvar j = 0; j < 64 >> level; j++) begin : g_node
+        logic [level:0] population;
+        logic [level:0] children;
+        logic           removed;
+        logic           added_rfree;
+        logic           added_spill;
+
+        assign removed = |taken[j << level +: 1 << level];
+        assign added_rfree = rfree && rfree_id[6*k +: 6] >> level == 6'(j);
+        assign added_spill = spill_free && spill_free_id >> level == 6'(j);
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            population <= (level + 1)'(1 << level);
+          end else begin
+            population <= population - (level + 1)'(removed) + (level + 1)'(added_rfree)
+                        + (level + 1)'(added_spill);
+          end
         end
+
+        if (level == 1) begin : g_bits
+          assign children = 2'(free_map[2*j]) + 2'(free_map[2*j + 1]);
+        end else begin : g_nodes
+          assign children = (level + 1)'(g_level[level - 1].g_node[2*j].population)
+                          + (level + 1)'(g_level[level - 1].g_node[2*j + 1].population);
+        end
+
+        always_comb begin
+          if (rst_n) begin
+            node_sum: assert (population == children);
+          end
+        end
+      end
+    end
+
+    // CLAIMS
+    always_comb begin
+      if (rst_n) begin
+        count_tree: assert (count == g_level[6].g_node[0].population);
+        take_free: assert (!alloc_take[k] || free_map != '0);
+      end
+    end
+
+    // The count is compared with the bitmap's population one cycle later, so
+    // that the induction step finds the tree's checks in a state it assumes.
+    logic population_held = 1'b1;
+
+    always_ff @(posedge clk) begin
+      population_held <= !rst_n || count == 7'($countones(free_map));
+    end
+
+    always_comb begin
+      count_population: assert (population_held);
+    end
+
+    // REACHED
+    always_comb begin
+      if (rst_n) begin
+        take_and_two_frees: cover (alloc_take[k] && rfree && spill_free);
       end
     end
   end

@@ -39,8 +39,10 @@ proofs)
   sby -f writer_queue.sby prove
   sby -f writer_queue.sby cover
 
-  # M3: a take waits for a nonzero free count (the population step is not proved)
+  # M3: a take waits for a nonzero free count, and the count is the bitmap's population
   sby -f take_gate.sby
+  sby -f free_map.sby prove
+  sby -f free_map.sby cover
 
   # M1: the bytes field reaches no output, and a control signal does
   yosys -q bytes_cone.ys
@@ -55,9 +57,12 @@ proofs)
   cp -r "$root/rtl" "$work/current/"
   cd "$work/current"
 
-  # The assertions that replace the dead logic of M2 and M3
+  # The assertions that replace the dead logic of M2 and M3, and the count
+  # that the take now rests on
   sby -f writer_assertion.sby
   sby -f take_assertion.sby
+  sby -f free_map.sby prove
+  sby -f free_map.sby cover
   ;;
 
 fails)
@@ -88,7 +93,22 @@ fails)
   fi
   grep 'failed assertion .*take_ready' sby.log
 
-  echo "both assertion proofs fail on their mutated RTL, as they must"
+  # FREE COUNT
+  # A free from a refetch that leaves the count as it was. The proof's depth
+  # lets its base case reach the third cycle after reset, where the count
+  # first differs from the bitmap.
+  setup "$work/count"
+  cp -r "$root/rtl" "$work/count/"
+  mutate "$work/count" rtl/top/segment_table.sv \
+    "s/count <= count - 7'(taken != '0) + 7'(rfree_valid\[k\])/count <= count - 7'(taken != '0)/"
+  cd "$work/count"
+  if sby -f free_map.sby prove > sby.log; then
+    echo "the free count was proved with a free that leaves it as it was"
+    exit 1
+  fi
+  grep 'failed assertion .*count_tree' sby.log
+
+  echo "the three proofs fail on their mutated RTL, as they must"
   ;;
 
 *)

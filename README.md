@@ -56,7 +56,7 @@ Open items and known weaknesses:
 
 - The flat port-register skew above. The top's tree reaches the slices' clock pins early enough that a slice's own port registers stand 50 ps before the mean; delaying the slices' clock pins at the top by about 10 ps is the fix in view, at the cost of the slice-to-top paths' hold.
 - The one survivor of the main mutant draw (`requant_lanes.sv:164`) opens the lanes' low-half clock gate on a high pass too, and no port shows it. Three survivors of the control draw are outside what the specification defines (`clock_gate.sv:13` on a decoder input gate, `residency_control.sv:690`, `line_unpacker.sv:241`).
-- The count of free segments against the bitmap's population is not proved (undecided); it rests on the table's assertion in every bench run.
+- The count of free segments is proved equal to the bitmap's population (`make formal`, all four slices, on the RTL of the freeze and the current RTL) under the rules that a segment is freed only while it is held and never by both free paths in one cycle. Those two rules are not proved; they rest on the segment table's assertions in every bench run.
 - The interface gives 10 cycles from a head spill's last line to `enc_ready`, measured in the bench runs but not checked by the bench.
 - The top keeps about 7,000 hold cells, most of them on input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`). The input ports are where setup is tightest.
 - The slice's Liberty views are written for the functional mode only.
@@ -79,8 +79,8 @@ Everything that names the four design tools is in `tools/`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, with a manifest |
 | `make unit-size` | cells and flops of each unit, synthesized and routed |
 | `make model` | the Murphi models of the residency protocol (outside CI) |
-| `make formal` | the proofs behind review findings M1 to M3 on the RTL of the freeze, taken from git, and of the assertions that replaced that logic (needs sby and Yosys) |
-| `make formal-fails` | the same assertion proofs on mutated RTL, which must fail |
+| `make formal` | the proofs behind review findings M1 to M3 on the RTL of the freeze, taken from git, and of the assertions that replaced that logic and the free count, on the current RTL (needs sby and Yosys) |
+| `make formal-fails` | the assertion and free-count proofs on mutated RTL, which must fail |
 
 `build/` holds every result and is not part of the repository.
 
