@@ -287,3 +287,48 @@ proc layout::bring_to_mean {clock patterns} {
             [expr {[mean_early_arrival $column] - [mean_early_arrival $all]}] $removed]
   }
 }
+
+# Puts a chain of buffers in front of the clock pin of every instance of a
+# hardened block, each placed at the cell that drives the pin (the tree's
+# leaf) and then legalised. The flat timing of the routed top put a slice's
+# port registers 50 ps before the mean clock arrival of the block's port
+# registers, because the top balances its tree to its own registers and
+# takes the slices' clock pins as plain sinks; the chain adds that delay.
+# Instances and nets get distinct plain names: a name shared by a cell and
+# a net, or one with escaped brackets, is read back wrongly from SPEF.
+proc layout::delay_block_clocks {master pin cell count} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [$iterm getNet]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "clock: no driver on [$net getName] of [$inst getName]"
+      }
+      set buffer [odb::dbInst_create $block $buffer_master clock_delay_${base}_$k]
+      set inner [odb::dbNet_create $block clknet_delay_${base}_$k]
+      $inner setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      $iterm connect $inner
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  detailed_placement
+  puts "clock: $added delay buffers in front of the $master clock pins"
+}

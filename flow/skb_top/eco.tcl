@@ -84,9 +84,38 @@ proc layout::surplus_hold_cells {setup_margin hold_margin guard} {
   return $surplus
 }
 
+# SLEW ON EXTRACTED WIRES
+# The slices' north nets are kept from repair until they are routed. Once
+# extracted, the longest of slice 3's outputs to the DMA link came within a
+# few picoseconds of the cells' 320 ps slew limit at SS, and one passed it
+# (325 ps). Nets kept from repair whose loads see more than the given slew
+# are freed, and repair_design then buffers them with the rest.
+proc layout::free_slow_nets {slew} {
+  set freed {}
+  foreach net [get_nets *] {
+    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$worst > $slew} {
+        lappend freed $net
+        puts [format "eco: %s freed, %.1f ps at %s" [get_full_name $net] $worst [get_full_name $pin]]
+        break
+      }
+    }
+  }
+  if {[llength $freed] > 0} {
+    unset_dont_touch $freed
+  }
+  return [llength $freed]
+}
+
 # REPAIR
 set before [layout::instance_count]
 global_route -start_incremental
+layout::free_slow_nets $eco_slew_free
+repair_design -slew_margin $eco_slew_margin
 set surplus [layout::surplus_hold_cells $eco_setup_margin $eco_hold_margin $eco_hold_guard]
 puts "eco: [llength $surplus] surplus hold cells taken out"
 
@@ -127,6 +156,8 @@ layout::time_extracted 11_extracted
 layout::report_stage 11_extracted $repair_corners
 set before [layout::instance_count]
 global_route -start_incremental
+layout::free_slow_nets $eco_slew_free
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -79,6 +79,13 @@ set clock_macro_pin clk
 set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
+# One buffer after the tree's leaf in front of each slice's clock pin, so
+# that the slices' port registers come within 5% of the period of the mean
+# clock arrival of the block's port registers in flat timing (-50.2 ps
+# without it, at most 47.2). The leaf's own cell adds 31 to 35 ps at SS
+# over the 50 um to the pin; BUFx4 added 52 to 62 ps and made the slices
+# late by 58 ps.
+set block_clock_delay {BUFx12f_ASAP7_75t_R 1}
 set clock_mean_columns [list $west_stage_pattern $east_stage_pattern]
 # Extraction read the routed top up to 40 ps worse than global routing, and
 # the ECO stage cannot take hold cells out of a path whose hold is tight,
@@ -95,6 +102,10 @@ set hold_margin 5
 set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_hold_guard 5
+# Slew in ps above which a net kept from repair is freed in the ECO, and the
+# repair's margin below the cells' limits in percent
+set eco_slew_free 290
+set eco_slew_margin 7
 
 # ROUTING AND FILL
 set routing_adjustment 0.25
