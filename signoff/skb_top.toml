@@ -1,5 +1,8 @@
 include = "signoff/skb_top.limits.toml"
 design = "designs/skb_top.json"
+# The single-thread constraint audit of the top took 50 minutes in a whole
+# run, and stopped on its time-out when the machine was shared
+patience = 2
 
 [vars]
 build = "build"
