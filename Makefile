@@ -204,8 +204,8 @@ $(PICTURES):
 # The views that chip integration takes, from the same build as sign-off.
 # The manifest names the run of each level, which make cannot know.
 HANDOFF := $(BUILD)/handoff
-SLICE_RUN ?= slice-route-4
-TOP_RUN ?= top-route-7
+SLICE_RUN ?= slice-route-5
+TOP_RUN ?= top-route-8
 MODES := func shift
 HANDOFF_SDC := $(foreach mode,$(MODES),$(SLICE_LAYOUT)/boundary/skb_slice_$(mode).sdc $(TOP_LAYOUT)/boundary/skb_top_$(mode).sdc)
 

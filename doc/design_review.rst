@@ -256,8 +256,13 @@ Each was worked from a report or a failing check, and the RTL changes among them
    * - C10
      - Flat timing of the clean build puts a slice's egress register 50.2 ps before the mean clock arrival of the block's port registers at SS (at most 47.2), while each level alone passes sign-off's port skew check. The top balances its tree to its own registers and takes the slices' clock pins as sinks, so the slices' insertion delay is not part of the balance.
      - minor (3 ps over the bar, flat only)
-     - None in release 1.0; the row in ``signoff/pending`` keeps it open. The fix in view is to delay the slices' clock pins at the top by about 10 ps after the tree and to repair the slice-to-top paths' hold, which needs the top signed off again.
-     - ``make flat-timing`` on ``top-route-7``
+     - Applied: one BUFx12f_ASAP7_75t_R between each slice's tree leaf and its clock pin, inserted after the tree and before timing repair (31 to 35 ps at SS). A BUFx4 delayed the pins by 52 to 62 ps and made slice 0 late by 57.9 ps.
+     - ``make flat-timing`` on ``top-route-8``; whole sign-off of ``top-route-8`` (``runs/port_skew.rst``)
+   * - C11
+     - The extracted wires of slice 3's north outputs to the DMA link run about 300 um on M6 and M7 and are kept from repair, because the slices' north nets are laid out by script. One reached 0.325 ns of slew against the cells' 0.32 ns and failed the top's electrical check once the slices' clock pins had moved.
+     - serious
+     - The ECO rounds free the nets kept from repair whose loads see more than 290 ps on the extracted wires, and repair_design buffers them with a 7% slew margin.
+     - electrical check of ``top-route-8``
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)

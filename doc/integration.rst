@@ -5,7 +5,7 @@ The skip buffer is handed to chip integration as one hard block, ``skb_top``, 53
 The chip sees the top's outline, pins, supply straps and timing model.
 The slice's views come along for flat timing and for checks that look inside the block.
 
-The figures below are from the routed top of run ``top-route-7`` and the routed slice of run ``slice-route-4``, whose views the top reads, both from the clean build of commit 2e89220 that is release 1.0.
+The figures below are from the routed top of run ``top-route-8`` and the routed slice of run ``slice-route-5``, whose views the top reads, both from the clean build of commit 68cfcc3 that is release 1.1.
 Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 Pins
@@ -91,7 +91,7 @@ The M8 straps cross the slices at 5 um for each rail, with via stacks to every s
 The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
 The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.
 The chip's own grid and bumps therefore have to hold the M9 straps of the block at the supply, and any drop before them comes out of the chip's share.
-The top's IR run of ``top-route-7`` gave 1.50% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on each rail.
+The top's IR run of ``top-route-8`` gave 1.50% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on each rail.
 
 Scan
 ----
@@ -117,11 +117,11 @@ Hand-off views
 
 ``make handoff`` collects the views in ``build/handoff`` from the same build as ``make signoff``, and its ``README.rst`` describes each file.
 
-- ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes.
+- ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes. The Liberty views are written from the functional constraints and carry the scan ports' arcs, so they serve both modes.
 - ``skb_slice``: the same views, and the boundary constraints of each mode that its timing models were written from.
-- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 2.7% of the slice and 7.0% of the top).
+- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 2.7% of the slice and 5.4% of the top).
 - ``MANIFEST.tsv``: the sha256 of every file, with the commit and run it came from.
 
 The hand-off constraints are written out from the routed layout and name no file of the build machine.
 The SRAM macros have no layout in the GDS and a typical timing view only.
-Both levels are signed off (release 1.0), and the project's open items stand in ``signoff/pending``.
+Both levels are signed off (release 1.1), and ``signoff/pending`` is empty.

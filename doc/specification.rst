@@ -259,7 +259,7 @@ Size
 
 The requirements gave 26,000 cells a slice and 17,000 of the top's own as estimates.
 Both levels came out larger, and the tables below give the size of each unit as built.
-The synthesized and routed figures are from the clean build of commit 2e89220 (runs ``slice-route-4`` and ``top-route-7``), counted by ``make unit-size`` (``scripts/unit_size.py``).
+The synthesized and routed figures are from the clean build of commit 68cfcc3 (runs ``slice-route-5`` and ``top-route-8``), counted by ``make unit-size`` (``scripts/unit_size.py``).
 A cell is counted in the unit whose instance path its name begins with.
 Cells that the layout flow adds have names of their own and are counted by kind, and taps and row ends are left out.
 
@@ -291,26 +291,26 @@ The four read units stand under ``u_read``.
 ==============================================  ===========  ======  ======  ======
 unit (instance)                                 synthesized  flops   routed  flops
 ==============================================  ===========  ======  ======  ======
-``stream_control``                              4,481        2,188   4,450   2,188
-``dma_link``                                    8,769        4,103   8,653   4,103
+``stream_control``                              4,481        2,188   4,448   2,188
+``dma_link``                                    8,769        4,103   8,647   4,103
 ``passthrough``                                 2,112        1,056   1,976   1,056
 ``register_port`` and the reset synchronizer    177          177     177     177
 ``residency_control``, own logic                7,229        473     6,830   473
-``lifetime_table`` (``u_lifetime``)             3,228        1,248   2,954   1,248
+``lifetime_table`` (``u_lifetime``)             3,228        1,248   2,947   1,248
 ``descriptor_table`` (``u_descriptor``)         59           0       65      0
-``segment_table`` (``u_segment``)               1,777        284     1,727   284
-``eviction_search`` (``u_eviction``)            1,382        54      921     54
-``prefetch_scheduler`` (``u_prefetch``)         1,877        86      1,461   86
+``segment_table`` (``u_segment``)               1,777        284     1,698   284
+``eviction_search`` (``u_eviction``)            1,382        54      920     54
+``prefetch_scheduler`` (``u_prefetch``)         1,877        86      1,460   86
 chain writer, chain reader, spill and refetch   1,321        1,321   1,321   1,321
-top glue, 4 slices and 2 SRAMs                  648          88      513     88
+top glue, 4 slices and 2 SRAMs                  648          88      520     88
 clock tree                                                           744
-hold buffers                                                         6,975
+hold buffers                                                         6,896
 repeaters of the slice and crossing nets                             7,656
-timing and slew repair                                               2,878
-logic remapped by repair                                             1,198
+timing and slew repair                                               2,262
+logic remapped by repair                                             1,245
 port buffers                                                         2,919
 scan enable tree and scan port buffers                               546
-total                                           33,060       11,078  53,964  11,078
+total                                           33,060       11,078  53,277  11,078
 ==============================================  ===========  ======  ======  ======
 
 The table units stand under ``u_residency_control``, whose own logic also counts the receive data gate.
@@ -321,11 +321,11 @@ The differences have these causes:
   Every ASAP7 flop has only an inverted output, so about 5,300 of a slice's synthesized cells are inverters (runs table, trial synthesis).
 - Scan costs no cell in the units, because every flop is swapped one for one for a scan flop.
   It adds the scan enable tree and the buffers of the scan ports, 546 cells at each level, and some of the hold buffers.
-- Hold buffers are the largest addition: 2,066 in a slice, at the SRAM inputs, on the south inputs, whose budget leaves no hold margin, and in front of the output buffers, and 6,975 at the top, most of them on input ports, whose minimum delay of 0 is counted from the mean clock arrival (run record *Hold repair*).
+- Hold buffers are the largest addition: 2,066 in a slice, at the SRAM inputs, on the south inputs, whose budget leaves no hold margin, and in front of the output buffers, and 6,896 at the top, most of them on input ports, whose minimum delay of 0 is counted from the mean clock arrival (run record *Hold repair*).
 - The top's repeaters are fixed by the floorplan: 4,224 on the pass-through crossing, 2,288 at the slices' north pins, and 1,144 more on the nets of slices 0 and 3 that cross slices 1 and 2.
 - The clock trees add 405 buffers in a slice and 744 at the top, and port buffers 1,017 and 2,919.
 - Inside the units, timing repair resizes and restructures logic, so the units lose up to a third of their cells (the eviction search) and mostly 1 to 10%.
-  The cells that repair rebuilds lose their unit's name and are counted apart (160 and 1,198).
+  The cells that repair rebuilds lose their unit's name and are counted apart (160 and 1,245).
 
 Floorplan
 ---------

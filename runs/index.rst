@@ -261,3 +261,63 @@ A dash means that the stage does not give the figure.
      - 0 (281 of 1,404 windows)
      - -
      - ``release.rst``
+   * - top-clock-1
+     - skb_top
+     - top-route-7's flow with a BUFx4 in front of each slice's clock pin, its net named like the cell; flat timing and sign-off's timing checks
+     - +18.8 (flow)
+     - 0
+     - +7.0 (flow)
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``
+   * - top-clock-2
+     - skb_top
+     - BUFx4, nets named apart; flat timing, sign-off's timing checks
+     - +11.3 (flow)
+     - 0
+     - +7.0 (flow)
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``
+   * - top-clock-3
+     - skb_top
+     - BUFx12f in front of each slice's clock pin; flat timing, sign-off's timing checks (electrical fails on one pin)
+     - +10.7 (flow)
+     - 0
+     - +8.0 (flow)
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``
+   * - top-clock-4
+     - skb_top
+     - top-clock-3 with the ECO's slew repair of nets kept from repair; flat timing, sign-off's timing checks
+     - +10.7 (flow)
+     - 0
+     - +8.0 (flow)
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``
+   * - slice-route-5
+     - skb_slice
+     - clean build of commit 68cfcc3 (the layout of slice-route-4, the same DEF), routed, GDS, whole sign-off with the record written: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.4
+     - not read
+     - 0
+     - 5,896
+     - ``release.rst``
+   * - top-route-8
+     - skb_top
+     - clean build of commit 68cfcc3 (a buffer in front of each slice's clock pin, slew repair in the ECO), routed, GDS, whole sign-off with the record written: SIGNOFF PASS
+     - +15.1
+     - 0
+     - +8.0
+     - not read
+     - 0 (281 of 1,404 windows)
+     - 8,286
+     - ``release.rst``, ``port_skew.rst``

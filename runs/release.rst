@@ -1,13 +1,70 @@
-Clean build and release 1.0
-===========================
+Clean builds and releases
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 comes from one clean build of commit 68cfcc3.
+A fresh clone of that commit, with an empty build folder and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in 92 minutes.
+It synthesized and laid out both levels (runs ``slice-route-5`` and ``top-route-8``), ran the whole sign-off of each and the project's own checks, and wrote ``runs/signoff.csv``.
+``make release`` then ran the sign-off command with the release bars at each level on the same build.
+The slice's routed DEF is the same file as that of ``slice-route-4``. The top differs from ``top-route-7`` by a buffer in front of each slice's clock pin and the ECO's slew repair (``port_skew.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS skb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  clocks       16 of 16 items passed, 3300 s
+   PASS  ir           2 of 2 items passed, 1137 s         (top: 1.50% VDD, 1.52% VSS; slice: 0.24%, 0.24%)
+   PASS  mutants      2 of 2 items passed, 1956 s         29 of 30 caught; control draw 17 of 20
+
+The release runs on the same build (``make release``, folders ``skb_slice.release`` and ``skb_top.release``, 77 minutes) compared every recorded figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS skb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS skb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==================  =================  =================  ===============  ===============
+figure              ``slice-route-4``  ``slice-route-5``  ``top-route-7``  ``top-route-8``
+==================  =================  =================  ===============  ===============
+verdict             PASS               PASS               PASS             PASS
+setup at SS         +13.1 ps           +13.1 ps           +14.0 ps         +15.1 ps
+hold at FF          +7.4 ps            +7.4 ps            +7.2 ps          +8.0 ps
+port skew, alone    19.1 ps            19.1 ps            30.0 ps          30.4 ps
+IR drop VDD / VSS   0.24% / 0.24%      0.24% / 0.24%      1.50% / 1.52%    1.50% / 1.52%
+placed cells        34,611             34,611             53,958           53,271
+hold buffers        2,066              2,066              6,975            6,896
+power               61.0 mW            61.0 mW            271.6 mW         271.4 mW
+==================  =================  =================  ===============  ===============
+
+The project's own checks passed on the same build (``make own-checks``, run by ``make signoff``):
+
+- cell check: 0 barred cells in all four netlists; SLVT 1.7% and 2.7% of the slice (synthesized, routed), 2.0% and 5.4% of the top.
+- floorplan: 83 checks pass. Feed points of the slice's IR check: 836 a rail, matching the routed top.
+- scan shift: 20 slice chains and 100 top chains, 64 bits past each. Four-state check: no unknown control output. Unit benches pass.
+- flat timing: functional +20.6 ps setup and +23.8 ps hold at SS, +237.9 and +8.0 ps at FF; shift mode +734.7 and +23.8 ps at SS, +847.1 and +8.0 ps at FF.
+  The clock at port registers stands within -26.0 ps of the mean at SS and -32.0 ps at FF in the functional mode (at most 47.2 ps), and within 38.2 ps in shift mode (at most 500 ps).
+
+The hand-off views were collected from the same build by ``make handoff`` (runs ``slice-route-5`` and ``top-route-8``) once the checkout had been brought to the release commit, whose changes since 68cfcc3 touch no input of a layout stage.
+
+The Liberty views of both levels are written from the functional constraints.
+Views written from the shift constraints on the same layouts (a build of the working tree with the same DEF files) came out the same within 0.01 ps at every corner, so the views serve both modes; ``scan_en`` has no arcs in either, since both modes hold it constant.
+
+Not checked in release 1.1: the DRC deck ran on a fifth of the top's windows (281 of 1,404), as in every top run.
+
+Release 1.0
+-----------
 
 Release 1.0 comes from one clean build of commit 2e89220.
 A fresh clone of that commit, with an empty build folder and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``.
 It synthesized and laid out both levels (runs ``slice-route-4`` and ``top-route-7``), ran the whole sign-off of each, and wrote ``runs/signoff.csv``.
 ``make release`` then ran the sign-off command with the release bars at each level on the same build.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -39,8 +96,8 @@ mutants at the top  -                  -                  26 of 30         29 of
 
 The slice's setup margin fell from +40.5 to +13.1 ps between the two layouts. Its tightest ends are now input ports (``sum_pop`` into the egress), whose hold cells set how much of the window is left; which of the changes (the RTL without M1 to M3, the output buffers kept from sizing) moved it was not analysed.
 
-The project's own checks
-------------------------
+Own checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` stopped after both sign-off runs on the floorplan check of the routed top: the check still expected the plan's M8 pitch of 10 um and found 5 um (``VDD M8 straps: 49 straps, pitch [5.0] um``).
 The check's constant was set to the new pitch (commit after 2e89220), and ``make own-checks`` ran again on the same build:
@@ -55,8 +112,8 @@ The check's constant was set to the new pitch (commit after 2e89220), and ``make
 
 The hand-off views were built from the same build by ``make handoff`` (runs ``slice-route-4`` and ``top-route-7``), once the checkout had been brought to the release commit, whose changes since 2e89220 touch no input of a layout stage, so the manifest names the release commit.
 
-Not checked
------------
+Not checked in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DRC deck ran on a fifth of the top's windows (281 of 1,404), as in every top run.
 The slice's Liberty views are for the functional mode only.

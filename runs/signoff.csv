@@ -19,17 +19,17 @@ skb_top,bench_cycles,3750
 skb_top,bench_lanes,8
 skb_top,bench_sum_beats,1024
 skb_top,bench_window_cycles,2059
-skb_top,cell_area_um2,8383.69
+skb_top,cell_area_um2,8286.12
 skb_top,core_area_um2,131374
 skb_top,die_area_um2,134220
 skb_top,excepted_endpoints,300
 skb_top,exceptions,14
-skb_top,hold_slack_ns,0.007243
+skb_top,hold_slack_ns,0.008012
 skb_top,max_delays_ns,5.943
 skb_top,period_ns,0.943
-skb_top,power_mw,271.602
-skb_top,setup_slack_ns,0.013999
+skb_top,power_mw,271.413
+skb_top,setup_slack_ns,0.015104
 skb_top,sum_rate,0.994658
 skb_top,synth_cells,33054
 skb_top,timed_endpoints,52260
-skb_top,wire_length_um,1.31162e+06
+skb_top,wire_length_um,1.31009e+06

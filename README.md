@@ -7,59 +7,60 @@ The top keeps the lifetime, descriptor and segment tables, spills tensors to the
 
 ![routed skb_top](runs/pictures/skb_top_routed.png)
 
-The routed top with its four slices (run `top-route-7`, commit 2e89220).
+The routed top with its four slices (run `top-route-8`, commit 68cfcc3).
 The die is 535.68 x 250.56 um, or 134,220 um2.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Its figures come from commit 2e89220: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone rebuilt both levels from an empty build folder (runs `slice-route-4` and `top-route-7`), ran the whole sign-off of each level and wrote `runs/signoff.csv`, and `make release` then ran `signoff run --release` at each level on the same build (`runs/release.rst`).
+This is release 1.1 of the block. Its figures come from commit 68cfcc3: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone rebuilt both levels from an empty build folder (runs `slice-route-5` and `top-route-8`), ran the whole sign-off of each level and the project's own checks, and wrote `runs/signoff.csv`, and `make release` then ran `signoff run --release` at each level on the same build (`runs/release.rst`).
+Release 1.1 differs from release 1.0 (commit 2e89220) in the top's clock at the slices' clock pins and a slew repair in its ECO stage (`runs/port_skew.rst`); the slice's layout is the same.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with the release bars SIGNOFF PASS, 29 checks | `slice-route-4`, 2e89220 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars SIGNOFF PASS, 30 checks | `top-route-7`, 2e89220 |
-| core clock at SS, slice | 943 ps, setup and hold met | +13.1 ps setup at SS, +7.4 ps hold at FF | `slice-route-4` |
-| core clock at SS, top | 943 ps, setup and hold met | +14.0 ps setup at SS, +7.2 ps hold at FF, with the slices' views | `top-route-7` |
-| flat timing across both levels | met at SS and FF in both modes | functional: +23.6 ps setup and +5.1 ps hold at SS, +251.0 and +7.2 ps at FF; shift passes at both corners | `make flat-timing`, `top-route-7` |
-| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | **missed**: worst -50.2 ps, a slice's egress register at SS in the functional mode (-27.4 ps at FF); each level alone passes sign-off's check (slice 19.1 ps, top 30.0 ps) | `make flat-timing`, `top-route-7` |
-| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 0.995 (1,024 sums in 2,059 cycles) | bench `test=workload`, `top-route-7` |
-| refetch latency | at most 7 cycles | 7 cycles | unit bench `tests/unit`, 2e89220 |
-| cells a slice | about 26,000 (estimate) | 29,590 synthesized, 34,611 placed | `slice-route-4` |
-| top's own cells | about 17,000 (estimate) | 33,054 synthesized, 53,958 placed | `top-route-7` |
-| slice utilization | 52% | 51.0% | `slice-route-4` |
-| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-7`, `slice-route-4` |
-| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 | `make check-floorplan-routed`, `top-route-7` |
-| banned cells, SLVT share | 0, at most 28% at each level | 0 barred; SLVT 2.7% of the routed slice, 7.0% of the routed top | `scripts/check_cells.py`, `slice-route-4` and `top-route-7` |
-| static IR drop | at most 3% a rail, both levels together | slice 0.24% on each rail, fed at the top's M8 crossings; top 1.50% VDD, 1.52% VSS with each slice at its own power; 1.76% together | `slice-route-4`, `top-route-7` |
-| bench coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `top-route-7` |
-| mutants | at least 26 of 30 at the top | 29 of 30, control draw 17 of 20 | `top-route-7` |
-| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs, 24 of 24 top runs | `slice-route-4`, `top-route-7` |
-| scan shift, four-state check | every chain shifts, no unknown control output | 20 slice and 100 top chains pass; X check passes | `make own-checks`, 2e89220 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with the release bars SIGNOFF PASS, 29 checks | `slice-route-5`, 68cfcc3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars SIGNOFF PASS, 30 checks | `top-route-8`, 68cfcc3 |
+| core clock at SS, slice | 943 ps, setup and hold met | +13.1 ps setup at SS, +7.4 ps hold at FF | `slice-route-5` |
+| core clock at SS, top | 943 ps, setup and hold met | +15.1 ps setup at SS, +8.0 ps hold at FF, with the slices' views | `top-route-8` |
+| flat timing across both levels | met at SS and FF in both modes | functional: +20.6 ps setup and +23.8 ps hold at SS, +237.9 and +8.0 ps at FF; shift passes at both corners | `make flat-timing`, `top-route-8` |
+| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | worst -26.0 ps at SS (a slice's egress register), -32.0 ps at FF; each level alone: slice 19.1 ps, top 30.4 ps | `make flat-timing`, `top-route-8` |
+| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 0.995 (1,024 sums in 2,059 cycles) | bench `test=workload`, `top-route-8` |
+| refetch latency | at most 7 cycles | 7 cycles | unit bench `tests/unit`, 68cfcc3 |
+| cells a slice | about 26,000 (estimate) | 29,590 synthesized, 34,611 placed | `slice-route-5` |
+| top's own cells | about 17,000 (estimate) | 33,054 synthesized, 53,271 placed | `top-route-8` |
+| slice utilization | 52% | 51.0% | `slice-route-5` |
+| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-8`, `slice-route-5` |
+| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 | `make check-floorplan-routed`, `top-route-8` |
+| banned cells, SLVT share | 0, at most 28% at each level | 0 barred; SLVT 2.7% of the routed slice, 5.4% of the routed top | `scripts/check_cells.py`, `slice-route-5` and `top-route-8` |
+| static IR drop | at most 3% a rail, both levels together | slice 0.24% on each rail, fed at the top's M8 crossings; top 1.50% VDD, 1.52% VSS with each slice at its own power; 1.76% together | `slice-route-5`, `top-route-8` |
+| bench coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `top-route-8` |
+| mutants | at least 26 of 30 at the top | 29 of 30, control draw 17 of 20 | `top-route-8` |
+| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs, 24 of 24 top runs | `slice-route-5`, `top-route-8` |
+| scan shift, four-state check | every chain shifts, no unknown control output | 20 slice and 100 top chains pass; X check passes | `make own-checks`, 68cfcc3 |
 
 `LANES` is 8, so the block gives one 64-byte sum every two cycles, as the size requirement allows (`runs/trial_synthesis.rst`).
 The cell estimates of the requirements are exceeded; `doc/specification.rst` gives the size by unit and the reasons.
 Nothing was cut or padded to meet the estimates.
-Power in the sustained workload is 61.0 mW a slice and 271.6 mW for the whole block at the typical corner, 52.1 mW of each slice's in its SRAMs (sign-off's figure from the bench activity, `slice-route-4` and `top-route-7`).
+Power in the sustained workload is 61.0 mW a slice and 271.4 mW for the whole block at the typical corner, 52.1 mW of each slice's in its SRAMs (sign-off's figure from the bench activity, `slice-route-5` and `top-route-8`).
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS at `skb_slice` and at `skb_top`, from one clean build, and `signoff/pending` holds no sign-off item.
-One of the project's own checks misses: flat timing puts a slice's egress registers 50.2 ps before the mean clock arrival of the block's port registers at SS, against 47.2 ps; its row stands in `signoff/pending`.
+Both levels are signed off: SIGNOFF PASS at `skb_slice` and at `skb_top`, from one clean build, and the project's own checks pass on the same build (cell check, routed floorplan, slice feed points, scan shift, four-state check, unit benches and flat timing).
+`signoff/pending` is empty.
 `runs/` holds a record of each run that decided something.
-The test command `.ci/run` passed 16 of 16 steps on a clean clone of 51ff751 with an empty HOME in 18 min 13 s, with the mutation check on 7 cores beside a sign-off run.
+The test command `.ci/run` passed 16 of 16 steps on a clean clone of 68cfcc3 with an empty HOME in 24 min 49 s, with the mutation check on 4 cores beside a sign-off run.
 The RTL was frozen at commit 4e0e2ec; the changes since then carry their reason in the commit and in `doc/design_review.rst`.
 
 Open items and known weaknesses:
 
-- The flat port-register skew above. The top's tree reaches the slices' clock pins early enough that a slice's own port registers stand 50 ps before the mean; delaying the slices' clock pins at the top by about 10 ps is the fix in view, at the cost of the slice-to-top paths' hold.
+- The slices' clock pins are delayed at the top by one fixed buffer each, chosen for the slice's present insertion delay. The slice's Liberty views carry no insertion delay, so a slice laid out again with another tree needs the buffer chosen again (`runs/port_skew.rst`).
 - The one survivor of the main mutant draw (`requant_lanes.sv:164`) opens the lanes' low-half clock gate on a high pass too, and no port shows it. Three survivors of the control draw are outside what the specification defines (`clock_gate.sv:13` on a decoder input gate, `residency_control.sv:690`, `line_unpacker.sv:241`).
 - The count of free segments is proved equal to the bitmap's population (`make formal`, all four slices, on the RTL of the freeze and the current RTL) under the rules that a segment is freed only while it is held and never by both free paths in one cycle. Those two rules are not proved; they rest on the segment table's assertions in every bench run.
 - The interface gives 10 cycles from a head spill's last line to `enc_ready`, measured in the bench runs but not checked by the bench.
-- The top keeps about 7,000 hold cells, most of them on input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`). The input ports are where setup is tightest.
-- The slice's Liberty views are written for the functional mode only.
+- The top keeps about 6,900 hold cells, most of them on input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`). The input ports are where setup is tightest.
+- The Liberty views of both levels are written from the functional constraints. They carry the scan ports' arcs, and views written from the shift constraints came out the same within 0.01 ps, so one set serves both modes; `scan_en` has no arcs, since both modes hold it constant.
 - The top's IR check counts each slice's current at the centre of its supply pins, which overstates the spread along the slice's straps; the grid was made dense enough for that reading to pass (`runs/top_ir.rst`).
 
 ## Building
