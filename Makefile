@@ -158,10 +158,17 @@ SCAN_SLICE_PLACED_NETLIST := $(BUILD)/scan/skb_slice/netlist.v
 ci-model:
 	python3 -m pytest tests/model -q
 
-ci-unit:
+ci-unit: slice-traffic-fails
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_arithmetic.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_queue_overflow.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh
+
+# The slice bench under concurrent traffic must fail on each of its bad inputs
+.PHONY: slice-traffic-fails
+slice-traffic-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh fails
 
 CI_CORES ?= $(shell nproc)
 

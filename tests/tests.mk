@@ -118,6 +118,13 @@ scan-shift-fails: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.
 	grep 'is in no chain list' $(SCAN_DIR)/missing_chain/bench.log
 	@echo "scan shift fails on both bad chain lists, as it must"
 
+# RESUME AFTER A HEAD SPILL
+# A copy of the RTL that frees a spilled segment one cycle early must fail
+# the unit bench's check of the 10 cycles to enc_ready.
+.PHONY: head-spill-fails
+head-spill-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh fails
+
 # PROOFS OF THE REVIEW FINDINGS
 # The findings M1 to M3 are proved on the RTL of the freeze, taken from git,
 # and the assertions that replaced their dead logic on the RTL as it is.
