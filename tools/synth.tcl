@@ -28,8 +28,8 @@ set read_options [list -top $top]
 foreach box $env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $box
 }
-foreach parameter $env(SYNTH_PARAMETERS) {
-  lappend read_options -parameter $parameter
+foreach define $env(SYNTH_DEFINES) {
+  lappend read_options -define $define
 }
 read_rtl {*}$read_options {*}$env(SYNTH_SOURCES)
 
