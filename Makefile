@@ -1,7 +1,25 @@
 BUILD ?= build
-LANES ?=
+
+# VARIANTS
+# The full-rate derivative (16 lanes) has design files, sign-off
+# configurations and an outline of its own, and builds in a folder of its
+# own. Every target has a twin for it: make slice-gds-x16, make signoff-x16.
+VARIANT ?=
+SUFFIX := $(if $(VARIANT),_$(VARIANT))
+SLICE_DESIGN := designs/skb_slice$(SUFFIX).json
+TOP_DESIGN := designs/skb_top$(SUFFIX).json
+SLICE_CONFIG := signoff/skb_slice$(SUFFIX).toml
+TOP_CONFIG := signoff/skb_top$(SUFFIX).toml
+ifneq ($(VARIANT),)
+ifneq ($(words $(wildcard $(SLICE_DESIGN) $(TOP_DESIGN))),2)
+$(error no design files for the variant $(VARIANT))
+endif
+endif
 
 .DEFAULT_GOAL := synth
+
+%-x16: FORCE
+	$(MAKE) $* VARIANT=x16 BUILD=$(BUILD)/x16
 
 include tools/tools.mk
 
@@ -13,10 +31,14 @@ SLICE_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 MACRO_LIBS := $(SLICE_MACRO_LIBS) $(ASAP7_LIB_DIR)/fakeram_32x46.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
 # SOURCES
-# The design files list the RTL once, in reading order, for synthesis and sign-off alike
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-SLICE_RTL := $(call design_files,designs/skb_slice.json)
-TOP_RTL := $(call design_files,designs/skb_top.json)
+# The design files list the RTL once, in reading order, and its defines, for
+# synthesis, simulation and sign-off alike
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
+SLICE_RTL := $(call design_list,$(SLICE_DESIGN),files)
+TOP_RTL := $(call design_list,$(TOP_DESIGN),files)
+SLICE_DEFINES := $(call design_list,$(SLICE_DESIGN),defines)
+TOP_DEFINES := $(call design_list,$(TOP_DESIGN),defines)
+SIM_DEFINES := $(TOP_DEFINES)
 
 # Units kept as modules in synthesis, so that every cell of the netlist
 # carries its unit's instance path. The register port stays flat because the
@@ -53,24 +75,22 @@ $(CELLS)/dont_use.txt $(CELLS)/dont_use.tcl &: $(CELLS)/inputs.sha
 	python3 scripts/cell_list.py --lib-dir $(ASAP7_LIB_DIR) --out $(CELLS)
 
 # SYNTHESIS
-SLICE_PARAMETERS := $(if $(LANES),LANES=$(LANES))
-
-$(SLICE)/inputs.sha: $(SLICE_RTL) constraints/skb_slice_func.sdc constraints/skb_slice.sdc tools/synth.tcl \
-    $(CELLS)/dont_use.tcl $(CELL_LIBS) $(SLICE_MACRO_LIBS) FORCE
-	$(call stamp,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SLICE_UNITS))
+$(SLICE)/inputs.sha: $(SLICE_RTL) $(SLICE_DESIGN) constraints/skb_slice_func.sdc constraints/skb_slice.sdc \
+    tools/synth.tcl $(CELLS)/dont_use.tcl $(CELL_LIBS) $(SLICE_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(SLICE_DEFINES) $(SLICE_UNITS))
 
 $(SLICE)/synth.v: $(SLICE)/inputs.sha
 	$(call synthesize,skb_slice,$(SLICE),$(SLICE_RTL),constraints/skb_slice_func.sdc,$(SLICE_MACRO_LIBS),,\
-	  $(SLICE_PARAMETERS),$(call instantiated,$(SLICE_UNITS),$(SLICE_RTL)))
+	  $(SLICE_DEFINES),$(call instantiated,$(SLICE_UNITS),$(SLICE_RTL)))
 
-$(TOP)/inputs.sha: $(TOP_RTL) constraints/skb_top_func.sdc constraints/skb_top.sdc tools/synth.tcl \
+$(TOP)/inputs.sha: $(TOP_RTL) $(TOP_DESIGN) constraints/skb_top_func.sdc constraints/skb_top.sdc tools/synth.tcl \
     $(CELLS)/dont_use.tcl $(CELL_LIBS) $(MACRO_LIBS) FORCE
-	$(call stamp,$(SYNTHESIS_VERSION) $(TOP_UNITS))
+	$(call stamp,$(SYNTHESIS_VERSION) $(TOP_DEFINES) $(TOP_UNITS))
 
 # The slice is a black box here, synthesized and hardened at its own level.
 $(TOP)/synth.v: $(TOP)/inputs.sha
-	$(call synthesize,skb_top,$(TOP),$(TOP_RTL),constraints/skb_top_func.sdc,$(MACRO_LIBS),skb_slice,,\
-	  $(call instantiated,$(TOP_UNITS),$(TOP_RTL)))
+	$(call synthesize,skb_top,$(TOP),$(TOP_RTL),constraints/skb_top_func.sdc,$(MACRO_LIBS),skb_slice,\
+	  $(TOP_DEFINES),$(call instantiated,$(TOP_UNITS),$(TOP_RTL)))
 
 # CELL CHECK
 SLICE_NETLISTS ?= $(SLICE)/synth.v
@@ -106,10 +126,10 @@ SLICE_REFERENCE := $(SLICE)/scan_reference/reference.v
 TOP_REFERENCE := $(TOP)/scan_reference/reference.v
 
 $(SLICE_REFERENCE): $(SLICE)/synth.v
-	$(call reference_without,skb_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,$(SLICE_PARAMETERS),scan_out,$(@D))
+	$(call reference_without,skb_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,$(SLICE_DEFINES),scan_out,$(@D))
 
 $(TOP_REFERENCE): $(TOP)/synth.v
-	$(call reference_without,skb_top,$(TOP_RTL),$(MACRO_LIBS),skb_slice,,scan_out,$(@D))
+	$(call reference_without,skb_top,$(TOP_RTL),$(MACRO_LIBS),skb_slice,$(TOP_DEFINES),scan_out,$(@D))
 endif
 
 .PHONY: equiv-slice equiv-top
@@ -124,17 +144,17 @@ equiv-top: $(TOP)/synth.v $(TOP_REFERENCE)
 # SIGN-OFF
 .PHONY: validate bench early early-slice early-top
 validate:
-	signoff validate signoff/skb_slice.toml
-	signoff validate signoff/skb_top.toml
+	signoff validate $(SLICE_CONFIG)
+	signoff validate $(TOP_CONFIG)
 
 bench:
-	signoff run signoff/skb_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/skb_top.bench
+	signoff run $(TOP_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/skb_top.bench
 
 early: early-slice early-top
 early-slice: $(SLICE)/synth.v
-	signoff run signoff/skb_slice.toml -D build=$(BUILD) --early $(SLICE)/synth.v --out $(BUILD)/signoff/skb_slice.early
+	signoff run $(SLICE_CONFIG) -D build=$(BUILD) --early $(SLICE)/synth.v --out $(BUILD)/signoff/skb_slice.early
 early-top: $(TOP)/synth.v
-	signoff run signoff/skb_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
+	signoff run $(TOP_CONFIG) -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
 
 # PROTOCOL MODEL
 ifneq ($(wildcard model/murphi/model.mk),)
@@ -173,8 +193,8 @@ slice-traffic-fails:
 CI_CORES ?= $(shell nproc)
 
 ci-bench:
-	signoff run signoff/skb_top.toml --only lock,design,bench,coverage$(CI_MUTANTS) -j $(CI_CORES) --out $(BUILD)/signoff/skb_top.ci
-	signoff run signoff/skb_slice.toml --only lock,design -j 4 --out $(BUILD)/signoff/skb_slice.ci
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage$(CI_MUTANTS) -j $(CI_CORES) --out $(BUILD)/signoff/skb_top.ci
+	signoff run $(SLICE_CONFIG) --only lock,design -j 4 --out $(BUILD)/signoff/skb_slice.ci
 
 ci-slice-place: check-floorplan-slice
 
@@ -185,67 +205,79 @@ ci-slice-equiv: $(SCAN_SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SCAN=1 NETLIST=$(abspath $(SCAN_SLICE_PLACED_NETLIST))
 
 ci-early-slice: $(SLICE_PLACED).odb
-	signoff run signoff/skb_slice.toml -D build=$(BUILD) --early $(SLICE_PLACED).def --out $(BUILD)/signoff/skb_slice.early
+	signoff run $(SLICE_CONFIG) -D build=$(BUILD) --early $(SLICE_PLACED).def --out $(BUILD)/signoff/skb_slice.early
 
 ci-early-top: $(TOP)/synth.v
-	signoff run signoff/skb_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
+	signoff run $(TOP_CONFIG) -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/signoff/skb_top.early
 
 # PICTURES
 # The pictures in runs/pictures are made from the build by this target and
 # reduced to 64 colours to keep them small.
-PICTURES := runs/pictures/skb_slice_placed.png runs/pictures/skb_slice_routed.png \
-  runs/pictures/skb_top_placed.png runs/pictures/skb_top_routed.png
+PICTURES := $(foreach name,skb_slice_placed skb_slice_routed skb_top_placed skb_top_routed,\
+  runs/pictures/$(name)$(SUFFIX).png)
 
 .PHONY: pictures
 pictures: $(PICTURES)
 
-runs/pictures/skb_slice_placed.png: $(SLICE_LAYOUT)/skb_slice.png
-runs/pictures/skb_slice_routed.png: $(SLICE_LAYOUT)/final.png
-runs/pictures/skb_top_placed.png: $(TOP_LAYOUT)/skb_top.png
-runs/pictures/skb_top_routed.png: $(TOP_LAYOUT)/final.png
+runs/pictures/skb_slice_placed$(SUFFIX).png: $(SLICE_LAYOUT)/skb_slice.png
+runs/pictures/skb_slice_routed$(SUFFIX).png: $(SLICE_LAYOUT)/final.png
+runs/pictures/skb_top_placed$(SUFFIX).png: $(TOP_LAYOUT)/skb_top.png
+runs/pictures/skb_top_routed$(SUFFIX).png: $(TOP_LAYOUT)/final.png
 $(PICTURES):
 	@mkdir -p $(@D)
 	convert $< -resize 50% -colors 64 $@
 
 # HAND-OFF
-# The views that chip integration takes, from the same build as sign-off.
+# The views that chip integration takes, from the same builds as sign-off:
+# the 8-lane block at the top of the folder and the derivative in x16/.
 # The manifest names the run of each level, which make cannot know.
 HANDOFF := $(BUILD)/handoff
 SLICE_RUN ?= slice-route-5
 TOP_RUN ?= top-route-8
+X16_SLICE_RUN ?=
+X16_TOP_RUN ?=
 MODES := func shift
 HANDOFF_SDC := $(foreach mode,$(MODES),$(SLICE_LAYOUT)/boundary/skb_slice_$(mode).sdc $(TOP_LAYOUT)/boundary/skb_top_$(mode).sdc)
+VIEWS_OUT ?= $(HANDOFF)
 
-.PHONY: handoff
-handoff: top-gds top-views slice-gds slice-views $(SLICE_SPEFS) $(TOP_SPEFS) $(HANDOFF_SDC) $(CELLS)/dont_use.txt
+.PHONY: handoff handoff-views
+handoff: $(CELLS)/dont_use.txt
+	@test -z '$(VARIANT)' || { echo "make handoff gives both configurations: run it without a variant"; exit 1; }
+	@test -n '$(X16_SLICE_RUN)' -a -n '$(X16_TOP_RUN)' \
+	  || { echo "name the runs of the 16-lane views: X16_SLICE_RUN=... X16_TOP_RUN=..."; exit 1; }
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/skb_top $(HANDOFF)/skb_slice $(HANDOFF)/cells
+	$(MAKE) handoff-views VIEWS_OUT=$(abspath $(HANDOFF))
+	$(MAKE) handoff-views-x16 VIEWS_OUT=$(abspath $(HANDOFF))/x16
 	cp flow/handoff.rst $(HANDOFF)/README.rst
+	cp scripts/cell_list.py scripts/check_cells.py $(CELLS)/dont_use.txt $(HANDOFF)/cells/
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run skb_slice=$(SLICE_RUN) --run skb_top=$(TOP_RUN) \
+	  --run x16/skb_slice=$(X16_SLICE_RUN) --run x16/skb_top=$(X16_TOP_RUN)
+	@echo "hand-off views in $(HANDOFF)"
+
+# The views of one configuration, with the cell check of its netlists
+handoff-views: top-gds top-views slice-gds slice-views $(SLICE_SPEFS) $(TOP_SPEFS) $(HANDOFF_SDC)
+	mkdir -p $(VIEWS_OUT)/skb_top $(VIEWS_OUT)/skb_slice $(VIEWS_OUT)/cells
 	for level in skb_top skb_slice; do \
 	  layout=$(BUILD)/$$level/layout; \
-	  cp $$layout/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$layout/$$level.lef $(HANDOFF)/$$level/; \
+	  cp $$layout/final.gds $(VIEWS_OUT)/$$level/$$level.gds; \
+	  cp $$layout/final.v $(VIEWS_OUT)/$$level/$$level.v; \
+	  cp $$layout/$$level.lef $(VIEWS_OUT)/$$level/; \
 	  for corner in $(VIEW_CORNERS); do \
-	    cp $$layout/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-	    cp $$layout/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	    cp $$layout/$${level}_$$corner.lib $(VIEWS_OUT)/$$level/; \
+	    cp $$layout/final_$$corner.spef $(VIEWS_OUT)/$$level/$${level}_$$corner.spef; \
 	  done; \
-	  cp $(foreach mode,$(MODES),$$layout/boundary/$${level}_$(mode).sdc) $(HANDOFF)/$$level/; \
-	  cp $$layout/chains.tsv $(HANDOFF)/$$level/$${level}_chains.tsv; \
+	  cp $(foreach mode,$(MODES),$$layout/boundary/$${level}_$(mode).sdc) $(VIEWS_OUT)/$$level/; \
+	  cp $$layout/chains.tsv $(VIEWS_OUT)/$$level/$${level}_chains.tsv; \
 	done
 
 # The copies must stand alone, so no path of this machine may remain
-	if grep -n -E '/(opt|work|var|root)/' $(HANDOFF)/*/*.sdc; then \
+	if grep -n -E '/(opt|work|var|root)/' $(VIEWS_OUT)/*/*.sdc; then \
 	  echo "hand-off constraints name paths of this machine"; exit 1; fi
 
-	cp scripts/cell_list.py scripts/check_cells.py $(CELLS)/dont_use.txt $(HANDOFF)/cells/
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' \
-	  --summary $(HANDOFF)/cells/check_slice.txt $(HANDOFF)/skb_slice/skb_slice.v
+	  --summary $(VIEWS_OUT)/cells/check_slice.txt $(VIEWS_OUT)/skb_slice/skb_slice.v
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram*' --macro skb_slice \
-	  --summary $(HANDOFF)/cells/check_top.txt $(HANDOFF)/skb_top/skb_top.v
-
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run skb_slice=$(SLICE_RUN) --run skb_top=$(TOP_RUN)
-	@echo "hand-off views in $(HANDOFF)"
+	  --summary $(VIEWS_OUT)/cells/check_top.txt $(VIEWS_OUT)/skb_top/skb_top.v
 
 # SIZE BY UNIT
 # Cells and flops of each unit in the synthesized and the routed netlist
@@ -269,18 +301,18 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
 
 signoff-slice: slice-gds slice-views
-	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_slice
+	signoff run $(SLICE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_slice
 
 signoff-top: top-gds signoff-slice
-	signoff run signoff/skb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_top
+	signoff run $(TOP_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skb_top
 
 # RELEASE
 # The release bars at each level, with the figures compared against the
 # record in runs/signoff.csv, which a run of make signoff wrote
 .PHONY: release
 release: slice-gds slice-views top-gds
-	signoff run signoff/skb_slice.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_slice.release
-	signoff run signoff/skb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_top.release
+	signoff run $(SLICE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_slice.release
+	signoff run $(TOP_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/skb_top.release
 
 own-checks: top-gds slice-gds
 	python3 scripts/check_cells.py --lib-dir $(ASAP7_LIB_DIR) --macro 'fakeram_*' $(SLICE)/synth.v $(SLICE_LAYOUT)/final.v
@@ -288,15 +320,15 @@ own-checks: top-gds slice-gds
 	$(MAKE) check-floorplan-routed check-slice-feed scan-shift xcheck ci-unit flat-timing
 
 # The slice's IR check is fed where the top's M8 straps cross its M5 straps:
-# its table in signoff/skb_slice.toml must match the routed top
+# its table in the slice's configuration must match the routed top
 .PHONY: check-slice-feed check-slice-feed-fails
 check-slice-feed: $(TOP_LAYOUT)/final.odb $(SLICE_LAYOUT)/skb_slice.lef
-	python3 scripts/slice_feed.py --def $(TOP_LAYOUT)/final.def --lef $(SLICE_LAYOUT)/skb_slice.lef --check signoff/skb_slice.toml
+	python3 scripts/slice_feed.py --def $(TOP_LAYOUT)/final.def --lef $(SLICE_LAYOUT)/skb_slice.lef --check $(SLICE_CONFIG)
 
 # A table with one feed point moved must fail
 check-slice-feed-fails: $(TOP_LAYOUT)/final.odb $(SLICE_LAYOUT)/skb_slice.lef
 	@mkdir -p $(BUILD)/checks
-	sed '0,/\["M5", \([0-9.]*\), \([0-9.]*\)\]/s//["M5", \1, 0.5]/' signoff/skb_slice.toml > $(BUILD)/checks/moved_feed.toml
+	sed '0,/\["M5", \([0-9.]*\), \([0-9.]*\)\]/s//["M5", \1, 0.5]/' $(SLICE_CONFIG) > $(BUILD)/checks/moved_feed.toml
 	! python3 scripts/slice_feed.py --def $(TOP_LAYOUT)/final.def --lef $(SLICE_LAYOUT)/skb_slice.lef --check $(BUILD)/checks/moved_feed.toml
 
 # The floorplan check again, on the routed layouts with fill left out

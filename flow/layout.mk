@@ -21,8 +21,9 @@ SLICE_INPUTS := $(SLICE_SDC) constraints/skb_slice.sdc $(DONT_USE) flow/skb_slic
 TOP_INPUTS := $(TOP_SDC) constraints/skb_top.sdc $(DONT_USE) flow/skb_top/settings.tcl $(LAYOUT_LIBRARY) $(SLICE_VIEWS) \
   $(PNR_HOOKS)
 
-layout_environment = env FLOW_DIR=flow DESIGN=$(1) RESULTS=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
-  NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) DONT_USE=$(DONT_USE) SLICE_LAYOUT=$(SLICE_LAYOUT) PNR_HOOKS=$(PNR_HOOKS)
+layout_environment = env FLOW_DIR=flow DESIGN=$(1) VARIANT=$(VARIANT) RESULTS=$(BUILD)/$(1)/layout \
+  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) DONT_USE=$(DONT_USE) SLICE_LAYOUT=$(SLICE_LAYOUT) \
+  PNR_HOOKS=$(PNR_HOOKS)
 
 # run_layout design,sdc,script,log[,more environment]
 define run_layout
@@ -38,7 +39,7 @@ endef
 # $(call stage,layout folder,design,sdc,inputs,stage,script,other inputs)
 define stage
 $(1)/$(5).sha: $(6) $(7) $(4) FORCE
-	$$(call stamp,)
+	$$(call stamp,$(VARIANT))
 
 $(1)/$(5).odb: $(1)/$(5).sha
 	$$(call run_layout,$(2),$(3),$(6),$(5))
@@ -110,7 +111,7 @@ top-picture: $(TOP_LAYOUT)/skb_top.png
 layout: slice-picture top-picture
 
 # FLOORPLAN CHECKS
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow --platform $(PLATFORM_DIR)
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow --platform $(PLATFORM_DIR) --variant '$(VARIANT)'
 
 check-floorplan-slice: $(SLICE_LAYOUT)/6_place.odb
 	$(FLOORPLAN_CHECK) --slice $(SLICE_LAYOUT)

@@ -321,3 +321,33 @@ A dash means that the stage does not give the figure.
      - 0 (281 of 1,404 windows)
      - 8,286
      - ``release.rst``, ``port_skew.rst``
+   * - slice-x16-synthesis-1
+     - skb_slice_x16
+     - synthesis of commit 549e365 with ``SKB_LANES=16``
+     - +1 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 4,903
+     - ``slice_outline_x16.rst``
+   * - slice-x16-route-1
+     - skb_slice_x16
+     - first layout at 109.08 x 221.4 um, routed, GDS, views; sign-off groups timing, layout without IR, logic, DRC and LVS pass, bench and gate-level simulation fail ``test=rates``
+     - +12.9
+     - 0
+     - +7.3
+     - not read
+     - 0 (51 of 253 windows)
+     - 6,432
+     - ``slice_outline_x16.rst``
+   * - top-x16-place-1
+     - skb_top_x16
+     - placement at 548.64 x 250.56 um on the views of slice-x16-route-1
+     - +69.2
+     - 0
+     - -
+     - 1,472 over adjusted capacity, 0 short
+     - -
+     - 7,844
+     - ``slice_outline_x16.rst``

@@ -7,8 +7,11 @@ from collections import defaultdict
 from pathlib import Path
 
 # TARGETS
-SLICE_SIZE = (106.0, 221.0)
-TOP_SIZE = (536.0, 251.0)
+# Outline sizes of the slice and the top for each variant
+SIZES = {
+    "": ((106.0, 221.0), (536.0, 251.0)),
+    "x16": ((109.0, 221.0), (548.0, 251.0)),
+}
 SIZE_TOLERANCE = 0.05
 SLICE_UTILIZATION = 52.0
 SLICE_MACRO = "fakeram_256x64"
@@ -54,7 +57,7 @@ def layer_number(layer):
 
 # SETTINGS
 
-def read_settings(flow, design, platform, slice_dir):
+def read_settings(flow, design, platform, slice_dir, variant):
     script = (
         f"source {flow / design / 'settings.tcl'}\n"
         "foreach name [lsort [info globals]] {\n"
@@ -64,7 +67,8 @@ def read_settings(flow, design, platform, slice_dir):
         "  puts \"$name\\t[set ::$name]\"\n"
         "}\n"
     )
-    environment = {"PLATFORM_DIR": str(platform), "SLICE_LAYOUT": str(slice_dir), "PATH": "/usr/bin:/bin:/usr/local/bin"}
+    environment = {"PLATFORM_DIR": str(platform), "SLICE_LAYOUT": str(slice_dir), "VARIANT": variant,
+                   "PATH": "/usr/bin:/bin:/usr/local/bin"}
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment)
     if result.returncode != 0:
         sys.exit(f"check_floorplan: cannot read the {design} settings: {result.stderr.strip()}")
@@ -281,12 +285,12 @@ def utilization(layout, sizes, core):
 
 # SLICE
 
-def check_slice(report, directory, settings, platform, stage):
+def check_slice(report, directory, settings, platform, stage, size):
     layout = Layout(directory / f"{stage}.def")
     lefs = [platform / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL")]
     sizes = lef_sizes(lefs + [platform / "lef" / f"{SLICE_MACRO}.lef"])
     core = numbers(settings["core_area"])
-    check_outline(report, layout, settings, SLICE_SIZE)
+    check_outline(report, layout, settings, size)
     check_layers(report, layout, settings, "skb_slice")
 
     share = utilization(layout, sizes, core)
@@ -321,9 +325,9 @@ def check_slice(report, directory, settings, platform, stage):
 
 # TOP
 
-def check_top(report, directory, settings, platform, slice_dir, stage):
+def check_top(report, directory, settings, platform, slice_dir, stage, size):
     layout = Layout(directory / f"{stage}.def")
-    check_outline(report, layout, settings, TOP_SIZE)
+    check_outline(report, layout, settings, size)
     check_layers(report, layout, settings, "skb_top")
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]
@@ -390,17 +394,19 @@ def main():
     parser.add_argument("--slice", type=Path, help="the slice's layout folder")
     parser.add_argument("--top", type=Path, help="the top's layout folder")
     parser.add_argument("--stage", default="6_place", help="the layout stage to read (6_place or final)")
+    parser.add_argument("--variant", default="", choices=sorted(SIZES), help="empty for the 8-lane block")
     args = parser.parse_args()
     if not args.slice:
         parser.error("the slice's layout folder is needed")
+    slice_size, top_size = SIZES[args.variant]
 
     report = Report()
     try:
-        check_slice(report, args.slice, read_settings(args.flow, "skb_slice", args.platform, args.slice),
-                    args.platform, args.stage)
+        check_slice(report, args.slice, read_settings(args.flow, "skb_slice", args.platform, args.slice, args.variant),
+                    args.platform, args.stage, slice_size)
         if args.top:
-            check_top(report, args.top, read_settings(args.flow, "skb_top", args.platform, args.slice),
-                      args.platform, args.slice, args.stage)
+            check_top(report, args.top, read_settings(args.flow, "skb_top", args.platform, args.slice, args.variant),
+                      args.platform, args.slice, args.stage, top_size)
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.check("readable inputs", False, str(error))
     print(f"floorplan: {report.passed} passed, {report.failed} failed")

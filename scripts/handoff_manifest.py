@@ -47,10 +47,16 @@ def main():
     rows = ["file\tsha256\tcommit\trun"]
     for path in files:
         relative = path.relative_to(args.folder)
-        if len(relative.parts) > 1 and relative.parts[0] in runs:
-            run = runs[relative.parts[0]]
-        else:
+        folders = [folder for folder in runs if Path(folder) in relative.parents]
+        if folders:
+            run = runs[max(folders, key=lambda folder: len(Path(folder).parts))]
+        elif relative.parent == Path("."):
             run = " ".join(runs[folder] for folder in sorted(runs)) or "-"
+        else:
+            # A file beside the levels, such as the cell check, serves the levels of its own configuration
+            configuration = relative.parts[0] if any(Path(folder).parts[0] == relative.parts[0] for folder in runs) \
+                else "."
+            run = " ".join(runs[folder] for folder in sorted(runs) if str(Path(folder).parent) == configuration) or "-"
         rows.append(f"{relative}\t{digest(path)}\t{commit}\t{run}")
     missing = [folder for folder in runs if not (args.folder / folder).is_dir()]
     if missing:

@@ -3,9 +3,23 @@ set block_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
 set block_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib]
 
 # FLOORPLAN
+# Each lane count has an outline of its own, sized for 52% utilization
+# (runs/slice_outline.rst, runs/slice_outline_x16.rst)
 set site asap7sc7p5t
-set die_area {0 0 105.84 221.4}
-set core_area {1.08 1.08 104.76 220.32}
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+switch -- $variant {
+  "" {
+    set die_area {0 0 105.84 221.4}
+    set core_area {1.08 1.08 104.76 220.32}
+  }
+  x16 {
+    set die_area {0 0 109.08 221.4}
+    set core_area {1.08 1.08 108.0 220.32}
+  }
+  default {
+    error "no slice outline for the variant $variant"
+  }
+}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_signal_layer M5

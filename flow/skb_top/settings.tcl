@@ -5,9 +5,23 @@ set block_libs [list $::env(SLICE_LAYOUT)/skb_slice_%.lib \
                   $::env(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
 
 # FLOORPLAN
+# The outline follows the four slices of the variant: 9.936 um columns and
+# channels, the 72.576 um control column and the slices' own width
 set site asap7sc7p5t
-set die_area {0 0 535.68 250.56}
-set core_area {1.08 1.08 534.6 247.32}
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+switch -- $variant {
+  "" {
+    set die_area {0 0 535.68 250.56}
+    set core_area {1.08 1.08 534.6 247.32}
+  }
+  x16 {
+    set die_area {0 0 548.64 250.56}
+    set core_area {1.08 1.08 547.56 247.32}
+  }
+  default {
+    error "no top outline for the variant $variant"
+  }
+}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7

@@ -77,8 +77,9 @@ Everything that names the four design tools is in `tools/`.
 | `make top-gds` | routed top and its GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make release` | the sign-off command with the release bars at each level, against that record |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, with a manifest |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the cell-list script in `build/handoff`, the derivative's views in `build/handoff/x16`, with a manifest (`X16_SLICE_RUN` and `X16_TOP_RUN` name the derivative's runs) |
 | `make unit-size` | cells and flops of each unit, synthesized and routed |
+| `make TARGET-x16` | any target above for the full-rate derivative (16 lanes): `designs/*_x16.json`, `signoff/*_x16.toml` and its own outline, in `build/x16` |
 | `make model` | the Murphi models of the residency protocol (outside CI) |
 | `make formal` | the proofs behind review findings M1 to M3 on the RTL of the freeze, taken from git, and of the assertions that replaced that logic and the free count, on the current RTL (needs sby and Yosys) |
 | `make formal-fails` | the assertion and free-count proofs on mutated RTL, which must fail |
