@@ -16,8 +16,12 @@ $(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_ROUTE_INPUTS)
 $(eval $(call stage,$(SLICE_LAYOUT),skb_slice,$(SLICE_SDC),$(SLICE_ROUTE_INPUTS),final,flow/common/finish.tcl,\
   $(SLICE_LAYOUT)/9_route.odb))
 
+# The top's tree stage sets the delay in front of each slice's clock pin
+# from the slice's insertion delay, which the slice's views step writes
+SLICE_INSERTION := $(foreach corner,slow fast,$(SLICE_LAYOUT)/insertion_$(corner).txt)
+
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),7_cts,flow/common/cts.tcl,\
-  $(TOP_LAYOUT)/6_place.odb))
+  $(TOP_LAYOUT)/6_place.odb $(SLICE_INSERTION)))
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),8_groute,flow/common/global_route.tcl,\
   $(TOP_LAYOUT)/7_cts.odb))
 $(eval $(call stage,$(TOP_LAYOUT),skb_top,$(TOP_SDC),$(TOP_ROUTE_INPUTS),9_route,flow/common/detail_route.tcl,\
@@ -90,7 +94,7 @@ $(SLICE_LAYOUT)/skb_slice_%.lib.sha: flow/skb_slice/liberty.tcl $(SLICE_LAYOUT)/
 
 .SECONDARY: $(foreach corner,slow typical fast,$(SLICE_LAYOUT)/skb_slice_$(corner).lib.sha)
 
-$(SLICE_LAYOUT)/skb_slice_%.lib: $(SLICE_LAYOUT)/skb_slice_%.lib.sha
+$(SLICE_LAYOUT)/skb_slice_%.lib $(SLICE_LAYOUT)/insertion_%.txt: $(SLICE_LAYOUT)/skb_slice_%.lib.sha
 	$(call run_layout,skb_slice,$(VIEW_SDC),flow/skb_slice/liberty.tcl,liberty_$*,VIEW_CORNER=$*)
 
 # TOP VIEWS

@@ -351,3 +351,23 @@ A dash means that the stage does not give the figure.
      - -
      - 7,844
      - ``slice_outline_x16.rst``
+   * - top-clock-5
+     - skb_top
+     - delay in front of each slice's clock pin chosen by script from the slice's insertion delay, at SS alone; routed, GDS, flat timing
+     - not kept
+     - 0
+     - not kept
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``
+   * - top-clock-6
+     - skb_top
+     - top-clock-5 with the choice by the larger miss of SS and FF; routed, GDS, flat timing
+     - +11.1 (flow)
+     - 0
+     - +7.3 (flow)
+     - not read
+     - -
+     - -
+     - ``port_skew.rst``

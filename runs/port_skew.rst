@@ -62,8 +62,69 @@ The middle two columns are builds of the working tree, timed by ``make flat-timi
 ``top-route-8`` is the clean build of commit 68cfcc3, whose routed DEF is the same file as that of the last working-tree build, with the whole sign-off in ``release.rst``.
 Sign-off's own port skew check of the top reads 30.4 ps there (30.0 ps in ``top-route-7``), its setup slack +15.1 ps and its hold slack +8.0 ps.
 
+Delay derived from the slice's insertion delay
+----------------------------------------------
+
+The specification asks that the delay follow each slice's own tree, so the cell is no longer fixed in the top's settings.
+When the slice's views are written, each corner's session also writes ``insertion_<corner>.txt`` into the slice's layout folder.
+It holds the count, mean, least and most late clock latency from the slice's clock pin to its port registers, found from the timed paths of its data ports as the flat timing finds them.
+The top's tree stage depends on the slow and fast files, so a new slice reruns it.
+
+After the tree is built and the constraints are read with propagated clocks, ``layout::delay_block_clocks`` in ``flow/common/clock.tcl`` does the following:
+
+- It takes the mean late clock arrival at the top's own port registers at SS and FF.
+- It puts each candidate of ``block_clock_candidates`` (BUFx4, BUFx6f and BUFx12f in R and L, and chains of two R cells) at the leaf in front of all four slices' clock pins, estimates the wires and reads each pin's arrival. No buffer is a candidate too.
+- For each slice it predicts the mean arrival at the slice's port registers as the pin's arrival plus the slice's mean insertion delay, and keeps the candidate whose larger miss of SS and FF from the top's mean is smallest.
+- It legalises the chosen buffers and logs every candidate and the choice.
+
+The names keep the rule above (``clock_delay_<slice>_<k>`` and ``clknet_delay_<slice>_<k>``).
+
+A first run chose by SS alone (``top-clock-5``).
+Its flat timing put slices 0 and 2 late at FF by 14.7 and 16.0 ps on average, because the top's tree and the slice's scale apart between the corners, so the choice now compares both corners (``top-clock-6``).
+The slice's insertion delay to its 1,110 port registers is 341.7 ps at SS (327.9 to 355.6) and 197.7 ps at FF (187.0 to 210.1).
+The top's 2,689 port registers have a mean arrival of 596.1 ps at SS and 343.2 ps at FF after the tree.
+The choices of ``top-clock-6``, with the predicted miss of the slice's port registers from that mean, after legalising:
+
+=====  ===========================  ==========  ==========  ===========  ===========
+slice  chain                        pin at SS   pin at FF   miss at SS   miss at FF
+=====  ===========================  ==========  ==========  ===========  ===========
+0      BUFx12f_ASAP7_75t_R          246.0 ps    153.3 ps    -8.3 ps      +7.9 ps
+1      BUFx6f_ASAP7_75t_R, twice    252.8 ps    148.4 ps    -1.5 ps      +3.0 ps
+2      BUFx12f_ASAP7_75t_L          246.5 ps    156.5 ps    -7.9 ps      +11.1 ps
+3      BUFx4_ASAP7_75t_L            250.4 ps    150.5 ps    -3.9 ps      +5.1 ps
+=====  ===========================  ==========  ==========  ===========  ===========
+
+Without a buffer the slices would miss by -24 to -50 ps at SS.
+On the extracted wires of the routed top the misses are -12.4 to +2.0 ps at SS and -1.9 to +6.2 ps at FF.
+
+::
+
+   port registers of clk: 3887, mean arrival 1090.7 ps, worst +30.6 ps at g_slice[1].u_slice/u_control.wseg_id_q[2]$_DFF_P_/CLK (at most 47.2)
+   port registers of clk: 3887, mean arrival 826.1 ps, worst -32.3 ps at u_stream_control.dec_ready$_SDFF_PP0_/CLK (at most 47.2)
+
+The slices' means now sit on the top's, but the worst registers do not move much.
+At SS the worst is a slice's north-edge register (``wseg_id_q``) at the late end of the slice's own tree.
+At FF it is one of the top's own registers, which no choice at the slices' pins can move.
+In the flat timing of ``top-clock-5`` the about 300 registers of each slice in the flat set spread from 4 ps before to 26 ps after their own mean, while alone the slice's 1,110 port registers spread evenly, 14 ps to either side.
+So a slice whose mean sits on the top's still has its late end near +30 ps, and the top's own registers reach -28 ps at SS and -32 ps at FF.
+
+==========================  ============  ================  ================
+figure                      release 1.1   ``top-clock-5``   ``top-clock-6``
+==========================  ============  ================  ================
+port registers, SS          -26.0 ps      +30.0 ps          +30.6 ps
+port registers, FF          -32.0 ps      +28.2 ps          -32.3 ps
+flat setup, SS              +20.6 ps      +9.7 ps           +18.2 ps
+flat hold, FF               +8.0 ps       +7.6 ps           +7.3 ps
+routed top setup, SS        +10.7 ps      not kept          +11.1 ps
+routed top hold, FF         +8.0 ps       not kept          +7.3 ps
+==========================  ============  ================  ================
+
+Both runs rebuilt both levels from the release's netlists in a copy of the release build, since the tree stage's library is an input of every layout stage, and the slice came out with the same insertion delay.
+The routed top figures are the flow's own final report.
+The sign-off command was not run on either layout, and the derivative's top was not built with the new stage.
+
 Not checked
 -----------
 
-The buffer's delay is fixed for all four slices, so slice 0, whose leaf is the latest, keeps the least margin on the late side.
-The slices' Liberty views carry no insertion delay, so the top's tree cannot balance the slices itself; the fix stands only as long as the slice's tree keeps its present latency.
+We did not find why a slice's registers spread one-sidedly in the flat timing. The flat set may hold mostly early registers, or the clock slew at the slice's pin may differ from the ideal edge of the slice's views.
+The choice uses the slice's mean alone, so neither the top's own spread nor the slice's late end enters it.

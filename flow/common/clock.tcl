@@ -288,47 +288,241 @@ proc layout::bring_to_mean {clock patterns} {
   }
 }
 
-# Puts a chain of buffers in front of the clock pin of every instance of a
-# hardened block, each placed at the cell that drives the pin (the tree's
-# leaf) and then legalised. The flat timing of the routed top put a slice's
-# port registers 50 ps before the mean clock arrival of the block's port
-# registers, because the top balances its tree to its own registers and
-# takes the slices' clock pins as plain sinks; the chain adds that delay.
-# Instances and nets get distinct plain names: a name shared by a cell and
-# a net, or one with escaped brackets, is read back wrongly from SPEF.
-proc layout::delay_block_clocks {master pin cell count} {
-  set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster $cell]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
+# BLOCK CLOCK PINS
+
+# Late arrival of the rising edge of a clock at a pin, in one corner of the
+# session. The timer's pin properties give only the worst over all corners.
+proc layout::clock_arrival {pin clock corner} {
+  set scope [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
+  with_output_to_variable text [list report_arrival {*}$scope -digits 3 $pin]
+  if {![regexp [format {\(%s \^\) r [-0-9.]+:([-0-9.]+)} $clock] $text -> late]} {
+    error "clock: $clock reaches [get_full_name $pin] with no rising arrival at $corner"
+  }
+  return $late
+}
+
+proc layout::mean_late_arrival {pins clock corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the standard-cell registers of one clock that a data port
+# reaches or that drive one, found from timed paths as the flat timing
+# finds them, so that constant inputs in the mode are left out. Ports that
+# match a pattern in skip (clocks, resets, scan enable) are not data ports.
+proc layout::port_register_clock_pins {clock skip} {
+  set data_ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set control 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set control 1
+      }
     }
-    set iterm [$inst findITerm $pin]
-    set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    for {set k 0} {$k < $count} {incr k} {
-      set net [$iterm getNet]
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
-        }
-      }
-      if {$driver eq ""} {
-        error "clock: no driver on [$net getName] of [$inst getName]"
-      }
-      set buffer [odb::dbInst_create $block $buffer_master clock_delay_${base}_$k]
-      set inner [odb::dbNet_create $block clknet_delay_${base}_$k]
-      $inner setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-      $iterm connect $inner
-      $buffer setLocation {*}[$driver getLocation]
-      $buffer setPlacementStatus PLACED
-      incr added
+    if {!$control} {
+      lappend data_ports $port
     }
   }
+
+  set data_pins {}
+  foreach path_end [find_timing_paths -from $data_ports -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend data_pins [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 16 \
+      -unique_paths_to_endpoint] {
+    lappend data_pins [[[$path_end path] start_path] pin]
+  }
+
+  set clock_pins [dict create]
+  foreach data_pin $data_pins {
+    if {[get_property $data_pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $data_pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1 && [get_full_name [lindex $clocks 0]] eq $clock} {
+        dict set clock_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  if {[dict size $clock_pins] == 0} {
+    error "clock: no register of $clock on a port path"
+  }
+  return [dict values $clock_pins]
+}
+
+proc layout::read_insertion {pattern corner} {
+  set path [string map [list % $corner] $pattern]
+  set file [open $path]
+  set figures [dict create {*}[read $file]]
+  close $file
+  foreach key {registers mean least most} {
+    if {![dict exists $figures $key]} {
+      error "clock: $path gives no $key"
+    }
+  }
+  return $figures
+}
+
+# Instances and nets get distinct plain names: a name shared by a cell and
+# a net, or one with escaped brackets, is read back wrongly from SPEF.
+proc layout::insert_clock_chain {iterm cells base} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set k 0
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "clock: no cell $cell"
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    set buffer [odb::dbInst_create $block $master clock_delay_${base}_$k]
+    set inner [odb::dbNet_create $block clknet_delay_${base}_$k]
+    $inner setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $iterm connect $inner
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    incr k
+  }
+  return $buffers
+}
+
+proc layout::remove_clock_chain {iterm buffers} {
+  if {[llength $buffers] == 0} {
+    return
+  }
+  set source [[[lindex $buffers 0] findITerm A] getNet]
+  $iterm disconnect
+  foreach buffer $buffers {
+    set inner [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+  }
+  $iterm connect $source
+}
+
+# The top's tree is balanced to the top's own registers and takes a block's
+# clock pin as a plain sink, so the block's registers would come early by
+# the block's own insertion delay. Each candidate chain of buffers is put
+# at the tree's leaf in front of every block's clock pin and timed on
+# estimated wires. A block keeps the candidate (or none) that brings the
+# mean arrival at its port registers, the pin's arrival plus the block's
+# mean insertion delay to them, nearest to the mean arrival at the top's
+# own port registers. The larger miss of SS and FF is compared, because
+# the top's tree and the block's scale apart between the corners (a choice
+# by SS alone left two slices 15 ps late at FF).
+proc layout::delay_block_clocks {master pin clock candidates insertion_pattern skip} {
+  variable corner_tags
+  set block [ord::get_db_block]
+  set corners {slow fast}
+  set insertion [dict create]
+  foreach corner $corners {
+    dict set insertion $corner [read_insertion $insertion_pattern $corner]
+  }
+
+  set iterms [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set iterms [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] [$inst findITerm $pin]
+    }
+  }
+  if {[dict size $iterms] == 0} {
+    error "clock: no instance of $master"
+  }
+
+  estimate_parasitics -placement
+  set registers [port_register_clock_pins $clock $skip]
+  set target [dict create]
+  foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set figures [dict get $insertion $corner]
+    dict set target $corner [mean_late_arrival $registers $clock $corner]
+    puts [format "clock: %d port registers of the top at %s, mean arrival %.1f ps" [llength $registers] $tag \
+            [dict get $target $corner]]
+    puts [format "clock: %s insertion delay to %d port registers at %s: mean %.1f ps, %.1f to %.1f ps" $master \
+            [dict get $figures registers] $tag [dict get $figures mean] [dict get $figures least] [dict get $figures most]]
+  }
+
+  # Candidates timed in place, every block at once
+  set trials [linsert $candidates 0 {}]
+  set misses [dict create]
+  foreach cells $trials {
+    set chains [dict create]
+    dict for {base iterm} $iterms {
+      dict set chains $base [insert_clock_chain $iterm $cells $base]
+    }
+    estimate_parasitics -placement
+    dict for {base iterm} $iterms {
+      set sta_pin [sta::db_to_sta_pin $iterm]
+      foreach corner $corners {
+        set arrival [clock_arrival $sta_pin $clock $corner]
+        dict set misses $base $cells $corner [list $arrival \
+          [expr {$arrival + [dict get $insertion $corner mean] - [dict get $target $corner]}]]
+      }
+      remove_clock_chain $iterm [dict get $chains $base]
+    }
+  }
+
+  set chosen [dict create]
+  dict for {base iterm} $iterms {
+    set best {}
+    set best_miss 0
+    foreach cells $trials {
+      lassign [dict get $misses $base $cells slow] slow_arrival slow_miss
+      lassign [dict get $misses $base $cells fast] fast_arrival fast_miss
+      set miss [expr {max(abs($slow_miss), abs($fast_miss))}]
+      puts [format "clock: %s %-44s pin %.1f / %.1f ps, port registers %+.1f / %+.1f ps from the mean at SS / FF" \
+              $base [chain_label $cells] $slow_arrival $fast_arrival $slow_miss $fast_miss]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $cells
+        set best_miss $miss
+      }
+    }
+    dict set chosen $base $best
+  }
+
+  dict for {base iterm} $iterms {
+    insert_clock_chain $iterm [dict get $chosen $base] $base
+  }
   detailed_placement
-  puts "clock: $added delay buffers in front of the $master clock pins"
+  estimate_parasitics -placement
+
+  # The choice on the legalised buffers
+  foreach corner $corners {
+    dict set target $corner [mean_late_arrival $registers $clock $corner]
+  }
+  dict for {base iterm} $iterms {
+    set sta_pin [sta::db_to_sta_pin $iterm]
+    set line [format "clock: %s takes %s" $base [chain_label [dict get $chosen $base]]]
+    foreach corner $corners {
+      set arrival [clock_arrival $sta_pin $clock $corner]
+      append line [format ", at %s pin %.1f ps, port registers %+.1f ps from the mean" \
+                     [dict get $corner_tags $corner] $arrival \
+                     [expr {$arrival + [dict get $insertion $corner mean] - [dict get $target $corner]}]]
+    }
+    puts $line
+  }
+}
+
+proc layout::chain_label {cells} {
+  if {[llength $cells] == 0} {
+    return "no buffer"
+  }
+  return [join $cells " + "]
 }

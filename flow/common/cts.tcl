@@ -22,9 +22,8 @@ estimate_parasitics -placement
 layout::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[info exists block_clock_delay]} {
-  layout::delay_block_clocks $slice_master clk {*}$block_clock_delay
-  estimate_parasitics -placement
+if {[info exists block_clock_candidates]} {
+  layout::delay_block_clocks $slice_master clk clk $block_clock_candidates $block_insertion $clock_control_ports
 }
 if {[info exists clock_mean_columns]} {
   layout::bring_to_mean clk $clock_mean_columns

@@ -93,13 +93,17 @@ set clock_macro_pin clk
 set clock_macro_buffer BUFx6f_ASAP7_75t_R
 set clock_macro_levels 2
 set clock_max_skew 30
-# One buffer after the tree's leaf in front of each slice's clock pin, so
-# that the slices' port registers come within 5% of the period of the mean
-# clock arrival of the block's port registers in flat timing (-50.2 ps
-# without it, at most 47.2). The leaf's own cell adds 31 to 35 ps at SS
-# over the 50 um to the pin; BUFx4 added 52 to 62 ps and made the slices
-# late by 58 ps.
-set block_clock_delay {BUFx12f_ASAP7_75t_R 1}
+# Delay in front of each slice's clock pin, chosen in the tree stage from
+# these cells and chains by the slice's own insertion delay to its port
+# registers, which its views step writes
+set block_clock_candidates {
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R} {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+  {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+}
+set block_insertion $::env(SLICE_LAYOUT)/insertion_%.txt
+set clock_control_ports {clk reg_clk rst_n reg_rst_n scan_en}
 set clock_mean_columns [list $west_stage_pattern $east_stage_pattern]
 # Extraction read the routed top up to 40 ps worse than global routing, and
 # the ECO stage cannot take hold cells out of a path whose hold is tight,
