@@ -183,6 +183,7 @@ ci-unit: slice-traffic-fails
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_arithmetic.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_queue_overflow.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh
 
 # The slice bench under concurrent traffic must fail on each of its bad inputs

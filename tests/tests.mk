@@ -125,6 +125,14 @@ scan-shift-fails: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.
 head-spill-fails:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh fails
 
+# TENSOR CHANGE
+# Copies of the RTL whose look-ahead never starts, or whose search takes a
+# tag in any state, must fail the unit bench's check that the next tensor's
+# first beat is taken one cycle after its offer.
+.PHONY: tensor-change-fails
+tensor-change-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh fails
+
 # PROOFS OF THE REVIEW FINDINGS
 # The findings M1 to M3 are proved on the RTL of the freeze, taken from git,
 # and the assertions that replaced their dead logic on the RTL as it is.

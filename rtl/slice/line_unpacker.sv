@@ -95,6 +95,9 @@ module line_unpacker #(
 
   // GROUP HANDSHAKE
   // Everything here comes from registers, so the pop reaches ingress early.
+  // Two real lines are enough for a group, because a line advance with two
+  // lines takes the incoming line straight into the second place. Waiting
+  // for a third line cost the second group of every tensor a cycle.
   // Groups of a free tag pop with start set and never close the window.
   // The wide selects of a close use closing, which leaves out the stall,
   // so the stall flop in egress keeps a small load and stays near sum_pop.
@@ -107,7 +110,7 @@ module line_unpacker #(
   logic close;
   logic hold;
 
-  assign group_ready = (window_count == 2'd3) | (start & (window_count != 2'd0));
+  assign group_ready = (window_count == 2'd3) | (real_lines == 2'd2) | (start & (window_count != 2'd0));
   assign go = ~stall & dec_fifo_valid & ~gap;
   assign pop = go & (dec_fifo_zero | group_ready);
   assign step = pop & ~dec_fifo_zero;
@@ -222,9 +225,11 @@ module line_unpacker #(
   // WINDOW
   // A line goes to the first place after the real lines and a pad to the
   // first place after the window. An advance only happens with a full
-  // window and never with a line fill into a pad place, so the data
-  // selects come from registers and closing alone. Where they pick the
-  // wrong source, the place holds a pad.
+  // window or with two real lines, and never with a line fill into a pad
+  // place, so the data selects come from registers and closing alone.
+  // With two real lines the second place takes the incoming line, which
+  // it only loads on an advance. Where the selects pick the wrong source,
+  // the place holds a pad.
   logic [2:0] window_clk;
   logic [2:0] window_load;
   logic [1:0] line_place;
@@ -244,7 +249,7 @@ module line_unpacker #(
 
   assign front_fill = closing ? (close_kept == 2'd0) : (real_lines == 2'd0);
   assign front_third = closing & (own_lines == 2'd2);
-  assign second_fill = closing ? (close_kept == 2'd1) : (real_lines == 2'd1);
+  assign second_fill = closing ? (close_kept == 2'd1) : (real_lines == 2'd1) | (real_lines == 2'd2);
 
   logic [255:0] window_next [3];
 
@@ -285,7 +290,9 @@ module line_unpacker #(
   // table is always for the newest real line, whose byte counts are kept
   // from when it entered, so no line select or byte count lies in front of
   // the table adders. The first line of a tensor only needs the entry for
-  // offset 0, which comes from the incoming line's first two bytes.
+  // offset 0, which comes from the incoming line's first two bytes. An
+  // advance with two real lines takes the new table of the incoming line,
+  // because the table behind is built in the same cycle.
   logic [127:0] incoming_ones;
   logic [191:0] table_entries;
   logic [5:0]   start_offset;
@@ -315,7 +322,7 @@ module line_unpacker #(
   end
 
   always_comb begin
-    if (closing ? close_kept[1] : real_lines[1]) begin
+    if (closing ? close_kept[1] : (real_lines == 2'd3)) begin
       current_next = following_table;
     end else begin
       current_next = table_entries;
@@ -476,8 +483,8 @@ module line_unpacker #(
   newest_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     real_lines != 2'd0 |-> newest_ones == byte_counts(window[real_lines - 2'd1]));
 
-  full_window_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    advance_window |-> window_count == 2'd3);
+  two_line_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    advance_window |-> window_count == 2'd3 || real_lines == 2'd2);
 
   buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     buffer_push |-> (buffer_count != COUNT_BITS'(BUFFER_LINES)) || buffer_pop);

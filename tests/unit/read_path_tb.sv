@@ -101,6 +101,8 @@ module read_path_tb;
     int  first_pop_cycle;
     int  second_pop_cycle;
     int  last_pop_cycle;
+    int  first_sum_cycle;
+    int  last_sum_cycle;
     string name;
   } tensor_t;
 
@@ -229,6 +231,8 @@ module read_path_tb;
     tensor.first_pop_cycle = -1;
     tensor.second_pop_cycle = -1;
     tensor.last_pop_cycle = -1;
+    tensor.first_sum_cycle = -1;
+    tensor.last_sum_cycle = -1;
     tensors.push_back(tensor);
     total_groups += decoder_groups;
   endtask
@@ -360,6 +364,12 @@ module read_path_tb;
           errors++;
         end else begin
           expected = expected_sums.pop_front();
+          foreach (tensors[index]) begin
+            if (sums_checked == tensors[index].first_group) tensors[index].first_sum_cycle = cycle;
+            if (sums_checked == tensors[index].first_group + tensors[index].groups - 1) begin
+              tensors[index].last_sum_cycle = cycle;
+            end
+          end
           if (sum_data !== expected.data || sum_last !== expected.last) begin
             $error("sum %0d: got %h last %b, expected %h last %b", sums_checked,
                    sum_data, sum_last, expected.data, expected.last);
@@ -435,6 +445,7 @@ module read_path_tb;
     int  run_last;
     int  run_groups;
     real run_rate;
+    int  window_loss;
 
     worst_latency = 0;
     worst_turnaround = 0;
@@ -442,6 +453,7 @@ module read_path_tb;
     run_first = -1;
     run_last = -1;
     run_groups = 0;
+    window_loss = 0;
 
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("run_shortest=%d", run_shortest));
@@ -542,6 +554,19 @@ module read_path_tb;
         $display("FIGURE group_rate_%s %0.3f", tensors[index].name, rate);
         if (rate < worst_rate) worst_rate = rate;
       end
+
+      // Sum window of a tensor started from idle, from its first sum to its
+      // last, against one sum every 16/LANES cycles
+      if (tensors[index].measure_rate) begin
+        int window;
+        int loss;
+
+        window = tensors[index].last_sum_cycle - tensors[index].first_sum_cycle + 1;
+        loss = window - ((tensors[index].groups - 1) * 16 / LANES + 1);
+        $display("FIGURE sum_window_%s %0d sums in %0d cycles", tensors[index].name,
+                 tensors[index].groups, window);
+        if (loss > window_loss) window_loss = loss;
+      end
     end
 
     // Across the run, from the last group of its first tensor, which
@@ -568,6 +593,7 @@ module read_path_tb;
     $display("FIGURE tensor_turnaround_cycles %0d", worst_turnaround);
     $display("FIGURE group_rate %0.3f", worst_rate);
     $display("FIGURE group_rate_back_to_back %0.3f", run_rate);
+    $display("FIGURE sum_window_loss_cycles %0d", window_loss);
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE sums_checked %0d", sums_checked);
     $display("FIGURE segments_freed %0d", segments_freed);
@@ -578,6 +604,10 @@ module read_path_tb;
     end
     if (worst_rate < real'(LANES) / 16.0) begin
       $error("sustained rate %0.3f groups a cycle is below %0.3f", worst_rate, real'(LANES) / 16.0);
+      errors++;
+    end
+    if (window_loss != 0) begin
+      $error("a tensor lost %0d cycles between its first and last sum", window_loss);
       errors++;
     end
     if (run_rate < real'(LANES) / 16.0) begin
