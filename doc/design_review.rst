@@ -256,7 +256,7 @@ Each was worked from a report or a failing check, and the RTL changes among them
    * - C10
      - Flat timing of the clean build puts a slice's egress register 50.2 ps before the mean clock arrival of the block's port registers at SS (at most 47.2), while each level alone passes sign-off's port skew check. The top balances its tree to its own registers and takes the slices' clock pins as sinks, so the slices' insertion delay is not part of the balance.
      - minor (3 ps over the bar, flat only)
-     - Applied: one BUFx12f_ASAP7_75t_R between each slice's tree leaf and its clock pin, inserted after the tree and before timing repair (31 to 35 ps at SS). A BUFx4 delayed the pins by 52 to 62 ps and made slice 0 late by 57.9 ps.
+     - Applied: one BUFx12f_ASAP7_75t_R between each slice's tree leaf and its clock pin, inserted after the tree and before timing repair (31 to 35 ps at SS). A BUFx4 delayed the pins by 52 to 62 ps and made slice 0 late by 57.9 ps. The cell is now chosen for each slice by script, from a list of buffers and chains of two, against the routed slice's insertion delay to its port registers at SS and FF.
      - ``make flat-timing`` on ``top-route-8``; whole sign-off of ``top-route-8`` (``runs/port_skew.rst``)
    * - C11
      - The extracted wires of slice 3's north outputs to the DMA link run about 300 um on M6 and M7 and are kept from repair, because the slices' north nets are laid out by script. One reached 0.325 ns of slew against the cells' 0.32 ns and failed the top's electrical check once the slices' clock pins had moved.
@@ -278,3 +278,82 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - minor (a 64-input OR a slice)
      - Applied: the take uses ``alloc_take`` alone. The assertion ``take_ready`` checks that a take comes only with a nonzero count, and the population check compares the count with the bitmap.
      - ``make formal``: a take waits for a nonzero free count in every state of the residency control, on the RTL of the freeze and as ``take_ready`` on the current RTL. Induction proves on both RTLs, for all four slices at 64 segments, that each slice's count equals its bitmap's population and that a take finds a free bit. The proof assumes that a take waits for a nonzero count and that a segment is freed only while it is held, never by both free paths in one cycle; the checker follows the population in a tree of group counts, each checked against its two children. ``make formal-fails``: the take assertion fails with a refetch that ignores the count, and the count proof fails with a free that leaves the count as it was. The two free rules are not proved; they rest on the table's assertions in every bench run.
+
+Full-rate derivative
+--------------------
+
+The derivative with 16 lanes was reviewed from the requirements, the plan and the released RTL and bench, and its bench was run once at 16 lanes on the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - X1
+     - At 16 lanes four 256-beat tensors read back to back lost about 11 cycles at each change: the decoder port took no beat for 7 cycles while the next tag was opened, and the head segments then reached the slices one a cycle. The workload gave 1,024 sums in 1,065 cycles (0.962).
+     - serious
+     - Applied: the reader looks ahead once its tensor has every segment handed, and a first beat of the look-ahead tag is opened at the pins, with all four heads handed in the next cycle (specification, Residency, Tensor change). Same RTL for both lane counts.
+     - workload of the locked bench at 16 lanes (``sum_rate`` goal of ``skb_top_x16``) and at 8 lanes; ``tests/unit/run_tensor_change.sh``
+   * - X2
+     - Each tensor at 16 lanes lost two cycles of its own (192 sums in 194 cycles). The unpacker popped only with three lines in its window, so the second group of every tensor waited a cycle; the fuller FIFOs then dropped the slices' space flags in different cycles and ``dec_ready`` stayed low long enough for the slices to run dry about 17 groups in.
+     - serious
+     - Applied: the unpacker also pops with two real lines, and both selects that this needs are taken from registers (``line_unpacker.sv``).
+     - bench ``test=rates`` at 16 lanes; ``tests/unit/read_path_tb.sv`` fails on any lost cycle within a tensor (it failed on the earlier RTL)
+   * - X3
+     - No run measured a rate with concurrent traffic, and the top bench is held fixed.
+     - minor
+     - Unpacker reads have priority in every bank; the packer's rate under full-rate reads with refetch and spill traffic is measured at the slice.
+     - ``tests/unit/run_slice_traffic.sh`` at 16 and 8 lanes (sum rate, packer rate, refetch latency of 7 cycles, every sum), with five bad inputs in ``make slice-traffic-fails``
+
+The change that X1 needed was written into the specification first.
+Two reviewers who had no part in it then read only the requirements and the change, one hunting faults in ordinary operation and throughput, the other in races, limits and resets.
+Their findings, merged where they describe one case, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - A claim of the look-ahead tag fails and drops the context, the search names the tag again and the look-ahead reloads it, so a writer short of a segment finds a victim for ever and never spills its own head (livelock).
+     - serious
+     - Applied: no look-ahead while the writer or a demand refetch needs a victim; a claim of the look-ahead tag waits, at most one cycle.
+     - Murphi ``pipeline`` model; ``tests/unit/run_tensor_change.sh`` case with the look-ahead tag as the only victim
+   * - T2
+     - A search result two cycles old names a tag that a claim has just made ``SPILLING``, and the look-ahead reads its chain while the spill frees it.
+     - serious
+     - Applied: the look-ahead starts only when the tag is ``RESIDENT`` in that cycle, and any change of its state at the port drops it, as does a search that names another tag or none.
+     - Murphi ``pipeline`` model; assertion ``fast_resident`` in every bench run
+   * - T3
+     - The plan said the descriptor is written after the tag becomes ``RESIDENT``, so a look-ahead could read the previous use's heads.
+     - serious
+     - The writer and the refetch write the descriptor before the port makes the tag ``RESIDENT``, as the RTL already did; the specification now says so.
+     - bench runs with the look-ahead active; Murphi ``pipeline`` model
+   * - T4
+     - A streamed tensor whose decoder ends early, followed by a fast open and a third tensor, puts three tags in ``READING`` and counts a closing against the wrong tag.
+     - serious
+     - Applied: a refetched tensor counts as handed only when every slice has its last segment; no look-ahead and no new open while an older tensor waits for its last beat; closings go to the older first.
+     - assertion ``two_reading`` in every bench run; bench ``test=oversize``; Murphi ``pipeline`` model
+   * - T5
+     - The reviewers expected the head line's read to add 7 cycles after the open, so that about 8 sums would be lost at each change.
+     - minor (not confirmed)
+     - None: the decoder beat and the slice's line read take the same number of cycles from the port to the unpacker, so heads handed with the first beat lose no more. Measured: 2 empty cycles at each change at 16 lanes.
+     - workload at 16 lanes: 1,024 sums in 1,030 cycles
+   * - T6
+     - The look-ahead orders tags by consumer layer, with ties to the lowest tag, and its reference layer is that of the tensor last started. Tags of one layer read in another order, reads out of layer order, the first tensor of a new frame below the reference and tensors shorter than about eight cycles take the lookup path.
+     - minor
+     - Kept and stated in the specification. A search with the layers counted modulo 256 put 158 ps into the search's first stage at synthesis.
+     - ``tests/unit/run_tensor_change.sh`` case read out of layer order
+   * - T7
+     - A ``TCFG`` write of the look-ahead tag in the cycle of the open, and ``rst_n`` with a complete context, were not specified.
+     - minor
+     - Scale and shift are read from ``TCFG`` in the cycle the beat is offered, not kept in the context; ``rst_n`` clears the context, the search and both places for ``READING`` tags.
+     - ``make xcheck``; ``tests/unit/run_tensor_change.sh`` case with a ``TCFG`` write

@@ -64,9 +64,11 @@ For each channel, with skip ``s`` and decoder activation ``d`` as signed INT8, a
 With ``LANES`` = 16 a slice takes one group a cycle.
 With ``LANES`` = 8 it takes two cycles a group, and the block gives one sum every two cycles.
 
-``LANES`` is set to 8.
+``LANES`` is chosen when the design is built, by the define ``SKB_LANES``, and is 8 without it.
+The block as released sets no define and has 8 lanes.
 The first synthesis of the slice gave 32,356 cells with 16 lanes and 29,089 with 8 (runs table, trial synthesis), and 8 comes nearer the estimate of 26,000 cells a slice.
 The unpacker then leaves one empty pipeline step after each group.
+The full-rate derivative builds the same RTL with ``SKB_LANES=16`` as the levels ``skb_slice_x16`` and ``skb_top_x16``, and gives one sum every cycle.
 
 Residency
 ---------
@@ -81,7 +83,7 @@ For each slice, the top grants free segments of that slice to the writer in adva
 The top writes the segment's entry with the link to the next granted segment, and keeps the head of each slice's chain.
 Every segment of a tensor but its last in a slice holds 8 lines.
 The tag becomes ``RESIDENT`` once ``enc_last`` has been taken and every slice has closed its last segment.
-The beat count and the four heads are then written to the descriptor.
+The beat count and the four heads are written to the descriptor before the state changes.
 
 Reading.
 The first decoder beat of a ``RESIDENT`` tag makes it ``READING``.
@@ -91,6 +93,36 @@ It reads one segment table entry a cycle, each for a slice with no read in fligh
 A slice frees each segment once it has read it.
 The tag becomes ``FREE`` once its last segment has been handed to every slice, its refetch has ended and the decoder's last beat has been taken.
 A decoder that ends early still gets every segment handed, and the slices drop them.
+
+Tensor change.
+At 16 lanes a slice takes one group a cycle, so every cycle that the decoder port waits at a tensor change is a lost sum.
+The top therefore prepares the next tensor while the current one drains.
+Once the reader has handed every segment of its tensor (for a refetched tensor, each slice's last segment), or while it holds no tensor, it looks ahead.
+A search over the lifetime table, built like the prefetch search, names the ``RESIDENT`` tag with the smallest consumer layer at or above the reference layer, with ties to the lowest tag.
+The reference is the consumer layer of the tag that the reader started last, and 0 after ``rst_n``.
+The look-ahead starts only when the named tag is ``RESIDENT`` in that cycle.
+The reader then reads the tag's descriptor and the head entry of each slice into a look-ahead context, at the reader's priority, which is the lowest at both tables.
+Nothing is handed to the slices and no state changes.
+A tag becomes ``RESIDENT`` only after its descriptor and entries have been written, by the writer or by a refetch, so the context holds what the tag holds.
+
+The context is dropped when the tag's state changes at the table port, when the reader starts another tensor, and when the search names another tag or none.
+There is no look-ahead while the writer or a demand refetch needs a victim, so the victim is never held back.
+A claim of the look-ahead tag waits while the context is complete, which lasts at most one cycle once a victim is needed, and so the tag cannot be claimed in the cycle in which the decoder takes it.
+There is also no look-ahead while an older tensor waits for its last beat, so at most two tags are ``READING``.
+
+When a first decoder beat is offered with the look-ahead tag and the context is complete, the open is decided at the pins in that cycle.
+``dec_ready`` rises in the next cycle, so the change costs one cycle at the port.
+Scale and shift are those of the tag's ``TCFG`` in the cycle in which the beat is offered.
+At the same edge each slice with room for a segment gets its head segment, and in the next cycle the tag becomes ``READING`` at the table port, which gives this write the highest priority.
+A slice without room gets its head later from the chain walk.
+The tensor before it stays ``READING`` until its last beat has been taken, with every segment handed.
+The decoder's tensors end in order, so the next closing is counted to the older tensor.
+
+Any other first beat takes the lookup path.
+The port reads the tag's state two cycles after the beat is offered, the reader then reads the descriptor and the heads one a cycle, and ``dec_ready`` rises seven cycles after the beat was offered.
+A ``FREE`` tag is answered from the port alone, and a ``SPILLED`` tag starts its demand refetch as before.
+The look-ahead needs about eight cycles after the reader has handed a tensor's last segments, so shorter tensors, tags read out of consumer-layer order and tags of one layer read in another order than their numbers take the lookup path.
+``rst_n`` clears the context, the search and both places for ``READING`` tags.
 
 Eviction.
 When the writer is down to its last grant in a slice that has no free segment, or a demand refetch needs a segment there, the eviction search picks the victim: the ``RESIDENT`` tag with the largest consumer layer (ties to the lowest tag).
@@ -384,6 +416,13 @@ The plan's 98 x 190 um slice came out at 66% utilization with the synthesized ne
 - The eight macros with their taps take 5,735 um2.
 - The total of about 11,670 um2 needs a core of 22,430 um2 at 52%.
 - The core is 103.68 x 219.24 um = 22,731 um2, and 1.08 um of margin on each side gives the 105.84 x 221.4 um outline.
+
+The full-rate derivative's slice (``LANES`` = 16) has an outline of its own, derived in the same way from its own routed layout (run record *Full-rate slice*).
+
+- Routed standard cells take 6,391 um2, and the eight macros with their taps 5,735 um2.
+- The total of 12,126 um2 needs a core of 23,319 um2 at 52%, which is 106.36 um wide at the same height.
+- The core is rounded up to 106.92 um (99 x 1.08 um), and the outline is 109.08 x 221.4 um.
+- The top grows by four times 3.24 um to 548.64 x 250.56 um, with the same columns, channels and spine.
 
 The macro stacks sit flush with the top of the core and leave a band of about 51 um at the south edge for the ingress, lanes and egress.
 A soft blockage 2.16 um wide beside each macro pin edge keeps room for hold buffers.

@@ -1,5 +1,7 @@
-// Three-stage search for the spilled tag due soonest within the prefetch distance.
-module prefetch_scheduler (
+// Three-stage search for the tag in one state that is due soonest within a distance of the current layer.
+module prefetch_scheduler #(
+  parameter logic [2:0] STATE = 3'd4     // SPILLED
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [95:0]  states,
@@ -11,8 +13,6 @@ module prefetch_scheduler (
   output logic [4:0]   candidate_tag
 );
 
-  localparam logic [2:0] SPILLED = 3'd4;
-
   // WINDOW CHECK
   logic [31:0] eligible;
 
@@ -21,7 +21,7 @@ module prefetch_scheduler (
       eligible <= '0;
     end else begin
       for (int t = 0; t < 32; t++) begin
-        eligible[t] <= states[3*t +: 3] == SPILLED
+        eligible[t] <= states[3*t +: 3] == STATE
                        && layers[8*t +: 8] >= layer_current
                        && layers[8*t +: 8] - layer_current <= layer_distance;
       end

@@ -20,6 +20,12 @@ module residency_control (
   output logic [3:0]    dec_open_shift,
   output logic [13:0]   dec_open_beats,       // stored beat count
   input  logic          dec_close_valid,      // beat with dec_last taken
+  input  logic          dec_fast_open,        // first beat of the look-ahead tag at the pins
+  output logic          dec_ahead_ready,
+  output logic [4:0]    dec_ahead_tag,
+  output logic [13:0]   dec_ahead_beats,
+  output logic [7:0]    dec_ahead_scale,
+  output logic [3:0]    dec_ahead_shift,
 
   // SLICE WRITE SEGMENTS
   output logic [3:0]    wseg_valid,           // slice k in bit k
@@ -118,6 +124,7 @@ module residency_control (
   logic [2:0]   register_state;
   logic [27:0]  decoder_config;
   logic [4:0]   reader_tag;
+  logic [4:0]   decoder_tag;
 
   lifetime_table u_lifetime (
     .clk            (clk),
@@ -135,7 +142,7 @@ module residency_control (
     .read_tag       (register_tag),
     .read_config    (register_config),
     .read_state     (register_state),
-    .decoder_tag    (reader_tag),
+    .decoder_tag    (decoder_tag),
     .decoder_config (decoder_config)
   );
 
@@ -171,6 +178,27 @@ module residency_control (
     .flush           (schedule_flush),
     .candidate_valid (candidate_valid),
     .candidate_tag   (candidate_tag)
+  );
+
+  // The look-ahead search names the RESIDENT tag with the smallest consumer
+  // layer at or above the layer of the tensor that the reader started last
+  logic         ahead_flush;
+  logic         ahead_found;
+  logic [4:0]   ahead_found_tag;
+  logic [7:0]   ahead_layer;
+
+  prefetch_scheduler #(
+    .STATE (3'd2)
+  ) u_ahead_search (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .states          (states),
+    .layers          (layers),
+    .layer_current   (ahead_layer),
+    .layer_distance  (8'hff),
+    .flush           (ahead_flush),
+    .candidate_valid (ahead_found),
+    .candidate_tag   (ahead_found_tag)
   );
 
   // DESCRIPTOR TABLE
@@ -458,42 +486,85 @@ module residency_control (
   logic        reader_opened;
   logic [13:0] reader_beats;
   logic        reader_done;
+  logic        ahead_allowed;
+  logic        ahead_drop;
+  logic        ahead_active;
+  logic        ahead_ready;
+  logic [4:0]  ahead_tag;
+  logic        older_pending;      // a READING tag with every segment handed, before its last beat
+  logic [4:0]  older_tag;
+  logic        older_closed;
+  logic        fast_pending;       // the look-ahead tag was opened at the pins
+  logic        victim_needed;
 
   chain_reader u_reader (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start              (reader_start),
-    .start_tag          (dec_open_tag),
-    .start_stream       (reader_stream),
-    .release_tag        (reader_release),
-    .busy               (reader_busy),
-    .tag                (reader_tag),
-    .opened             (reader_opened),
-    .opened_beats       (reader_beats),
-    .done               (reader_done),
-    .descriptor_request (descriptor_request[3]),
-    .descriptor_grant   (descriptor_grant[3]),
-    .descriptor_data    (descriptor_read),
-    .entry_request      (entry_request[3]),
-    .entry_address      (entry_address[31:24]),
-    .entry_grant        (entry_grant[3]),
-    .entry_data         (entry_read),
-    .stream_valid       (stream_valid),
-    .stream_id          (stream_id),
-    .stream_last_line   (stream_last_line),
-    .stream_end         (stream_end),
-    .stream_take        (stream_take),
-    .rseg_valid         (rseg_valid),
-    .rseg_id            (rseg_id),
-    .rseg_last_line     (rseg_last_line),
-    .rseg_end           (rseg_end),
-    .rfree_valid        (rfree_valid)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .start                (reader_start),
+    .start_tag            (dec_open_tag),
+    .start_stream         (reader_stream),
+    .fast_start           (dec_fast_open),
+    .release_tag          (reader_release),
+    .busy                 (reader_busy),
+    .tag                  (reader_tag),
+    .opened               (reader_opened),
+    .opened_beats         (reader_beats),
+    .done                 (reader_done),
+    .ahead_allowed        (ahead_allowed),
+    .ahead_found          (ahead_found),
+    .ahead_found_tag      (ahead_found_tag),
+    .ahead_found_resident (state_of(states, ahead_found_tag) == RESIDENT),
+    .ahead_drop           (ahead_drop),
+    .ahead_active         (ahead_active),
+    .ahead_ready          (ahead_ready),
+    .ahead_tag            (ahead_tag),
+    .ahead_beats          (dec_ahead_beats),
+    .descriptor_request   (descriptor_request[3]),
+    .descriptor_tag       (descriptor_tag[19:15]),
+    .descriptor_grant     (descriptor_grant[3]),
+    .descriptor_data      (descriptor_read),
+    .entry_request        (entry_request[3]),
+    .entry_address        (entry_address[31:24]),
+    .entry_grant          (entry_grant[3]),
+    .entry_data           (entry_read),
+    .stream_valid         (stream_valid),
+    .stream_id            (stream_id),
+    .stream_last_line     (stream_last_line),
+    .stream_end           (stream_end),
+    .stream_take          (stream_take),
+    .rseg_valid           (rseg_valid),
+    .rseg_id              (rseg_id),
+    .rseg_last_line       (rseg_last_line),
+    .rseg_end             (rseg_end),
+    .rfree_valid          (rfree_valid)
   );
+
+  // LOOK-AHEAD
+  // No look-ahead while a victim is needed, so that the search's victim is
+  // never held back, nor while an older tensor still waits for its last
+  // beat, so that at most two tags are READING.
+  assign ahead_allowed = !victim_needed && !older_pending;
+  assign ahead_drop = port_write && port_tag == ahead_tag;
+  assign ahead_flush = reader_start || fast_pending;
+  assign decoder_tag = ahead_ready ? ahead_tag : reader_tag;
+  assign dec_ahead_ready = ahead_ready;
+  assign dec_ahead_tag = ahead_tag;
+  assign dec_ahead_scale = decoder_config[23:16];
+  assign dec_ahead_shift = decoder_config[27:24];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_layer <= '0;
+    end else if (reader_start) begin
+      ahead_layer <= layers[8*dec_open_tag +: 8];
+    end else if (fast_pending) begin
+      ahead_layer <= layers[8*reader_tag +: 8];
+    end
+  end
 
   assign entry_write[3] = 1'b0;
   assign entry_data[43:33] = '0;
   assign descriptor_write[3] = 1'b0;
-  assign descriptor_tag[19:15] = reader_tag;
   assign descriptor_data[151:114] = '0;
 
   // TABLE PORT
@@ -501,6 +572,7 @@ module residency_control (
   // on the state read in the same cycle. The order below is the priority.
   typedef enum logic [3:0] {
     PORT_NONE,
+    PORT_DECODER_FAST,
     PORT_DECODER_OPEN,
     PORT_DECODER_END,
     PORT_WRITE_DONE,
@@ -512,6 +584,9 @@ module residency_control (
   } port_user_t;
 
   port_user_t port_user;
+  logic       reader_free;
+  logic       end_valid;
+  logic [4:0] end_tag;
   logic       close_seen;
   logic       rest_pending;
   logic [4:0] rest_tag;
@@ -519,7 +594,6 @@ module residency_control (
   logic [2:0] dec_state;
   logic [2:0] enc_state;
   logic       dec_eligible;
-  logic       victim_needed;
   logic       claim_valid;
   logic       done_expected;
 
@@ -529,12 +603,21 @@ module residency_control (
                         || (dec_state == SPILLED && !refetch_busy);
   assign victim_needed = (|writer_short) || (|(refetch_wants & ~alloc_ready));
 
+  // The older of two READING tags ends first, because the decoder's
+  // tensors end in order. The reader takes a new tensor once the one it
+  // holds has every segment handed.
+  assign reader_free = !reader_busy || (reader_done && !older_pending);
+  assign end_tag = older_pending ? older_tag : reader_tag;
+  assign end_valid = older_pending ? (older_closed || dec_close_valid)
+                                   : (reader_done && (close_seen || dec_close_valid));
+
   always_comb begin
     port_user = PORT_NONE;
-    if (dec_open_valid && !dec_open_ack && !reader_busy && dec_eligible) begin
+    if (fast_pending) begin
+      port_user = PORT_DECODER_FAST;
+    end else if (dec_open_valid && !dec_open_ack && reader_free && dec_eligible) begin
       port_user = PORT_DECODER_OPEN;
-    end else if (reader_done && (close_seen || dec_close_valid)
-                 && !(refetch_busy && refetch_tag == reader_tag)) begin
+    end else if (end_valid && !(refetch_busy && refetch_tag == end_tag)) begin
       port_user = PORT_DECODER_END;
     end else if (rx_flit_valid && rx_flit_kind == KIND_WRITE_DONE) begin
       port_user = PORT_WRITE_DONE;
@@ -542,7 +625,8 @@ module residency_control (
       port_user = PORT_ENCODER_OPEN;
     end else if (writer_finish && !(spill_busy && spill_tag == writer_tag)) begin
       port_user = PORT_ENCODER_END;
-    end else if (victim_needed && victim_valid && !spill_busy && !rest_pending) begin
+    end else if (victim_needed && victim_valid && !spill_busy && !rest_pending
+                 && !(ahead_ready && victim_tag == ahead_tag)) begin
       port_user = PORT_CLAIM;
     end else if (candidate_valid && !refetch_busy && !retry_hold
                  && !(dec_open_valid && dec_state == SPILLED)) begin
@@ -556,8 +640,9 @@ module residency_control (
   // with the priority and only the last step selects it.
   always_comb begin
     case (port_user)
+      PORT_DECODER_FAST: port_state = state_of(states, reader_tag);
       PORT_DECODER_OPEN: port_state = dec_state;
-      PORT_DECODER_END: port_state = state_of(states, reader_tag);
+      PORT_DECODER_END: port_state = state_of(states, end_tag);
       PORT_WRITE_DONE: port_state = state_of(states, rx_flit_tag);
       PORT_ENCODER_OPEN: port_state = enc_state;
       PORT_ENCODER_END: port_state = state_of(states, writer_tag);
@@ -569,8 +654,9 @@ module residency_control (
 
   always_comb begin
     case (port_user)
+      PORT_DECODER_FAST: port_tag = reader_tag;
       PORT_DECODER_OPEN: port_tag = dec_open_tag;
-      PORT_DECODER_END: port_tag = reader_tag;
+      PORT_DECODER_END: port_tag = end_tag;
       PORT_WRITE_DONE: port_tag = rx_flit_tag;
       PORT_ENCODER_OPEN: port_tag = enc_open_tag;
       PORT_ENCODER_END: port_tag = writer_tag;
@@ -589,6 +675,10 @@ module residency_control (
     port_next = port_state;
     port_open = 1'b0;
     case (port_user)
+      PORT_DECODER_FAST: begin
+        port_write = 1'b1;
+        port_next = READING;
+      end
       PORT_DECODER_OPEN: begin
         port_write = port_state != FREE;
         port_next = READING;
@@ -633,7 +723,7 @@ module residency_control (
   assign writer_finish_taken = port_user == PORT_ENCODER_END;
   assign reader_start = port_user == PORT_DECODER_OPEN && port_state != FREE;
   assign reader_stream = port_state == SPILLED;
-  assign reader_release = port_user == PORT_DECODER_END;
+  assign reader_release = port_user == PORT_DECODER_END && !older_pending;
   assign refetch_start = (port_user == PORT_DECODER_OPEN && port_state == SPILLED)
                          || (port_user == PORT_PREFETCH && port_state == SPILLED);
   assign refetch_demand_start = port_user == PORT_DECODER_OPEN;
@@ -642,15 +732,58 @@ module residency_control (
   assign search_flush = port_user == PORT_CLAIM;
   assign schedule_flush = port_user == PORT_PREFETCH;
 
+  // READING TAGS
+  // A tensor that the reader holds moves to the older place when the
+  // reader starts the next one. Its closing may already have been seen.
+  logic reader_moves;
+  logic close_to_older;
+
+  assign reader_moves = (reader_start || dec_fast_open) && reader_busy && !reader_release;
+  assign close_to_older = older_pending && !older_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_pending <= 1'b0;
+      older_pending <= 1'b0;
+      older_closed <= 1'b0;
+    end else begin
+      fast_pending <= dec_fast_open;
+      if (reader_moves) begin
+        older_pending <= 1'b1;
+        older_closed <= close_seen || dec_close_valid;
+      end else if (port_user == PORT_DECODER_END && older_pending) begin
+        older_pending <= 1'b0;
+      end else if (dec_close_valid && close_to_older) begin
+        older_closed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_moves) begin
+      older_tag <= reader_tag;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The look-ahead context is dropped by any change of its tag's state
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      fast_resident: assert (port_user != PORT_DECODER_FAST || port_state == RESIDENT);
+      two_reading: assert (!(older_pending && reader_moves));
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_seen <= 1'b0;
       rest_pending <= 1'b0;
       retry_hold <= 1'b0;
     end else begin
-      if (reader_release) begin
+      if (reader_release || reader_moves) begin
         close_seen <= 1'b0;
-      end else if (dec_close_valid && reader_busy) begin
+      end else if (dec_close_valid && reader_busy && !close_to_older) begin
         close_seen <= 1'b1;
       end
       if (port_user == PORT_ENCODER_END && writer_head_spilled) begin
@@ -913,6 +1046,6 @@ module residency_control (
   assign spill_active = spill_busy || rest_pending;
   assign refetch_active = refetch_busy;
   assign write_active = writer_busy;
-  assign read_active = reader_busy;
+  assign read_active = reader_busy || older_pending;
 
 endmodule

@@ -204,6 +204,12 @@ module skb_top #(
   logic [7:0]  dec_open_scale;
   logic [3:0]  dec_open_shift;
   logic [13:0] dec_open_beats;
+  logic        dec_fast_open;
+  logic        dec_ahead_ready;
+  logic [4:0]  dec_ahead_tag;
+  logic [13:0] dec_ahead_beats;
+  logic [7:0]  dec_ahead_scale;
+  logic [3:0]  dec_ahead_shift;
   logic        dec_close_valid;
   logic        error_free_tag;
   logic        error_beats;
@@ -253,6 +259,12 @@ module skb_top #(
     .dec_open_scale  (dec_open_scale),
     .dec_open_shift  (dec_open_shift),
     .dec_open_beats  (dec_open_beats),
+    .dec_fast_open   (dec_fast_open),
+    .dec_ahead_ready (dec_ahead_ready),
+    .dec_ahead_tag   (dec_ahead_tag),
+    .dec_ahead_beats (dec_ahead_beats),
+    .dec_ahead_scale (dec_ahead_scale),
+    .dec_ahead_shift (dec_ahead_shift),
     .dec_close_valid (dec_close_valid),
     .error_free_tag  (error_free_tag),
     .error_beats     (error_beats)
@@ -376,6 +388,12 @@ module skb_top #(
     .dec_open_scale  (dec_open_scale),
     .dec_open_shift  (dec_open_shift),
     .dec_open_beats  (dec_open_beats),
+    .dec_fast_open   (dec_fast_open),
+    .dec_ahead_ready (dec_ahead_ready),
+    .dec_ahead_tag   (dec_ahead_tag),
+    .dec_ahead_beats (dec_ahead_beats),
+    .dec_ahead_scale (dec_ahead_scale),
+    .dec_ahead_shift (dec_ahead_shift),
     .dec_close_valid (dec_close_valid),
     .wseg_valid      (wseg_valid),
     .wseg_id         (wseg_id),

@@ -55,6 +55,12 @@ module stream_control (
   input  logic [3:0]    dec_open_shift,
   input  logic [13:0]   dec_open_beats,
   output logic          dec_close_valid,
+  output logic          dec_fast_open,      // first beat of the look-ahead tag, at the pins
+  input  logic          dec_ahead_ready,
+  input  logic [4:0]    dec_ahead_tag,
+  input  logic [13:0]   dec_ahead_beats,
+  input  logic [7:0]    dec_ahead_scale,
+  input  logic [3:0]    dec_ahead_shift,
 
   // ERRORS
   output logic          error_free_tag,     // pulse
@@ -168,15 +174,24 @@ module stream_control (
   logic        dec_extra;
   logic        dec_short;
 
+  logic        dec_new_beat;
+
   assign dec_last_now = dec_valid & dec_ready & dec_last;
   assign dec_closing = dec_taken & dec_held_last;
 
+  // FAST OPEN
+  // A first beat with the look-ahead tag is opened in the cycle that it is
+  // offered, so that dec_ready rises in the next.
+  assign dec_new_beat = dec_valid & (~dec_offered | dec_taken);
+  assign dec_fast_open = rst_n & dec_new_beat & ~dec_open & dec_ahead_ready & (dec_tag == dec_ahead_tag);
+
+  // LOOKUP PATH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_open <= 1'b0;
       dec_open_valid <= 1'b0;
     end else begin
-      if (dec_open_ack) begin
+      if (dec_open_ack | dec_fast_open) begin
         dec_open <= 1'b1;
       end else if (dec_last_now) begin
         dec_open <= 1'b0;
@@ -199,12 +214,16 @@ module stream_control (
     if (!rst_n) begin
       dec_ready <= 1'b0;
     end else begin
-      dec_ready <= (dec_open | dec_open_ack) & ~dec_last_now & (&dec_space);
+      dec_ready <= (dec_open | dec_open_ack | dec_fast_open) & ~dec_last_now & (&dec_space);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dec_open_ack) begin
+    if (dec_fast_open) begin
+      dec_free <= 1'b0;
+      dec_scale <= dec_ahead_scale;
+      dec_shift <= dec_ahead_shift;
+    end else if (dec_open_ack) begin
       dec_free <= dec_open_zero;
       dec_scale <= dec_open_scale;
       dec_shift <= dec_open_shift;
@@ -214,6 +233,8 @@ module stream_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_remaining <= '0;
+    end else if (dec_fast_open) begin
+      dec_remaining <= dec_ahead_beats;
     end else if (dec_open_ack) begin
       dec_remaining <= dec_open_beats;
     end else if (dec_taken && dec_remaining != 14'd0) begin
@@ -233,7 +254,8 @@ module stream_control (
     end else begin
       error_free_tag <= dec_open_ack & dec_open_zero;
       error_beats <= dec_extra | dec_short;
-      dec_close_valid <= dec_closing;
+      // A tensor of a free tag holds no READING place, so its closing is not counted
+      dec_close_valid <= dec_closing & ~dec_free;
     end
   end
 
