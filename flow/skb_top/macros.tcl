@@ -39,6 +39,12 @@ for {set k 0} {$k < 4} {incr k} {
   set slice_x($k) $x
   set x [expr {$x + $slice_width}]
 }
+for {set k 1} {$k < 4} {incr k} {
+  set steps [expr {($slice_x($k) - $slice_x(0)) / $slice_x_step}]
+  if {abs($steps - round($steps)) > 0.001} {
+    error "slice $k stands [expr {$slice_x($k) - $slice_x(0)}] um from slice 0, not a multiple of $slice_x_step um"
+  }
+}
 if {abs($slice_y + $slice_height - $core_top) > 0.001} {
   error "the slices end at [expr {$slice_y + $slice_height}], not at the core top $core_top"
 }

@@ -5,18 +5,25 @@ set block_libs [list $::env(SLICE_LAYOUT)/skb_slice_%.lib \
                   $::env(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
 
 # FLOORPLAN
-# The outline follows the four slices of the variant: 9.936 um columns and
-# channels, the 72.576 um control column and the slices' own width
+# The outline follows the four slices of the variant: 9.936 um pass-through
+# columns, the channels, the control column and the slices' own width. A
+# slice must stand a multiple of 0.432 um (three M5 tracks, eight sites)
+# from slice 0, or its M5 pins fall between the top's tracks, so the x16
+# slice of 109.08 um takes 10.152 um channels and a 72.792 um control column.
 set site asap7sc7p5t
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
 switch -- $variant {
   "" {
     set die_area {0 0 535.68 250.56}
     set core_area {1.08 1.08 534.6 247.32}
+    set channel 9.936
+    set control_column 72.576
   }
   x16 {
-    set die_area {0 0 548.64 250.56}
-    set core_area {1.08 1.08 547.56 247.32}
+    set die_area {0 0 549.288 250.56}
+    set core_area {1.08 1.08 548.208 247.32}
+    set channel 10.152
+    set control_column 72.792
   }
   default {
     error "no top outline for the variant $variant"
@@ -31,8 +38,7 @@ set top_supply_layer M9
 set slice_master skb_slice
 set slice_index_pattern {g_slice[^0-9]*([0-9]+)}
 set west_column 9.936
-set channel 9.936
-set control_column 72.576
+set slice_x_step 0.432
 set spine 24.84
 set descriptor_master fakeram_32x46
 set segment_master fakeram7_256x32
