@@ -181,6 +181,27 @@ We checked the residency rules in two Murphi models before the RTL, as described
 - A tag becomes ``RESIDENT`` only when every slice has closed its last segment, so a victim's chain is always complete.
   This one was decided for the RTL and is not a finding of the model.
 
+The tensor change rules were put into the pipeline model after the first RTL draft of the look-ahead had been written, and the model was then aligned with the RTL.
+It found one fault in that draft and holds the other rules below, each of which fails the model when it is removed.
+
+- A tensor of a ``FREE`` tag sends no closing.
+  The first draft counted it, and the model found this case: a tensor of a ``FREE`` tag is read, and the next tensor, read back to back, is opened fast in the cycle after that last beat.
+  The closing reaches the port two cycles after the last beat, a cycle after the fast open, and with no older ``READING`` tag it was counted to the new tensor, which would have been freed before its own last beat.
+  The decoder now gates the closing with the tensor's zero flag.
+- A claim of the look-ahead tag waits while the context is complete.
+  Without the wait, the claim took the tag in the cycle in which its fast open was decided, and the reader held a ``SPILLING`` tag.
+- There is no look-ahead while a victim is needed, and a context that exists then is dropped, so the claim waits at most one cycle.
+  Without this, a claim met the start of a look-ahead of its own victim.
+  A look-ahead start therefore never meets a state write of its tag, which the RTL relies on, because it compares the port's tag with the context's only from the next cycle.
+- A look-ahead starts only for a tag that is ``RESIDENT`` in that cycle.
+  The search sees the table three cycles late, and without the check the context was taken for a tag that had just been claimed.
+- No third tag is ever ``READING``.
+  There is no look-ahead while an older tensor waits for its last beat, and a lookup open, of a ``FREE`` tag too, waits while the older place is taken.
+  Without either rule, a new tensor started while two were held.
+- A closing goes to the older tensor first, while that tensor has not had one.
+  The closing of a tensor can arrive after the next one has been opened fast.
+  Counted to the newer tensor, it would have freed that tensor before its last beat.
+
 Protocol model
 --------------
 
@@ -193,35 +214,47 @@ The DMA has its input buffer, separate write and read queues (a read may pass a 
 ``rst_n`` may come at any time, and the DMA may keep one line from before it and return it ahead of its new answers.
 A flit that a state does not expect fails an assertion.
 The pipeline model (``residency_pipeline.m``) clocks the lifetime table, the two-stage eviction search, the prefetch scheduler and the table port with its priorities, cycle by cycle.
+It also holds the tensor change: the three-stage look-ahead search with its reference layer, the look-ahead context, the fast open decided at the pins with its port write a cycle later, the reader's two places for ``READING`` tags, and the decoder's closing, which reaches the port two cycles after the last beat.
+A victim is needed while the writer is short of a segment or a demand refetch has no room.
 
 They check:
 
 - ownership: a slot holds a line of a live tag, no line is held twice, and the spill, refetch and read engines never own one tag together,
 - data: every line read carries the tag, line and generation that the encoder wrote, and no line or header is read from the DMA before it was written,
 - order and credits: no flit is sent without a credit or while the link is down, and the receive credits add up,
-- progress: from every state, a state with every tag read and freed can be reached, and in the pipeline model every decoder lookup and every writer short of a segment is served.
+- tensor change: a fast open finds its tag ``RESIDENT`` and untouched since its look-ahead started, the reader holds every ``READING`` tag and at most two, a closing is counted only to a tensor whose last beat has been taken, and a claim waits for the look-ahead tag for one cycle at most,
+- progress: from every state, a state with every tag read and freed can be reached, and in the pipeline model every decoder first beat is opened and every writer short of a segment is served.
 
 =================  ====  ======  ========  =====  =======  ==========  =======
 run                tags  slices  segments  lines  credits  states      time
 =================  ====  ======  ========  =====  =======  ==========  =======
-link_one_slice     2     1       2         3      1 and 1  1,125,054   31 s
-link_two_slices    2     2       1         2      1 and 1  3,280,960   137 s
-pipeline           3                                       44,115      6 s
+link_one_slice     2     1       2         3      1 and 1  1,125,054   39 s
+link_two_slices    2     2       1         2      1 and 1  3,280,960   154 s
+pipeline           3                                       358,598     183 s
 =================  ====  ======  ========  =====  =======  ==========  =======
 
 Segments are a slice's store, lines the most lines of a tensor in one slice, and credits those of the DMA's input buffer and of the block's receive buffer.
 Every tag may be written twice, and ``rst_n`` may come once.
-Times are with four threads.
+Times are with two threads.
 
 The models leave out:
 
 - segments of more than one line, and so the end flag, the fill of the last line and the line addresses,
 - the slices' limits on outstanding grants, read segments, spill reads and refetch writes,
 - the descriptor and segment table ports,
-- the decoder's early end and extra beats, and ``TCFG`` writes,
+- the decoder's extra beats and, in the message model, its early end,
+- ``TCFG`` writes, because scale and shift are read when a fast open is decided and the consumer layer when the first encoder beat is taken,
+- the look-ahead's reads of both tables, which end after any number of cycles, and its wait for them to drain after a drop,
+- the slices' room for head segments and the cycle by which the reader's done flag lags,
+- the lookup path's latency (a held first beat may be opened in the next cycle, a cycle earlier than in the RTL),
 - the prefetch distance (every spilled tag is a candidate) and the pause before a refused prefetch is tried again,
-- the window check of the RTL's prefetch scheduler, a third stage ahead of the two that the model has,
+- the window check of the RTL's prefetch scheduler, a third stage ahead of the two that the model has (the look-ahead search has all three),
 - credit pulses in flight (a credit returns in the step that frees the entry).
+
+Four rules of the RTL pass the pipeline model when one is removed alone, so ``make model-rules`` does not clear them one by one.
+The search's restart after a claim or a prefetch only spares claims that the recheck would refuse.
+Each of the three context drops is covered by the other two, because the only state writes of a ``RESIDENT`` tag are a claim, a lookup open and the fast open, and a reader start flushes the look-ahead search, which then names no tag.
+With all three drops removed the model fails (``keep_context``), and the RTL keeps all three.
 
 Pipeline
 --------

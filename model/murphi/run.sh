@@ -15,7 +15,7 @@ done
 mkdir -p "$out"
 
 sed -e '' "$@" "$model" > "$out/$name.m" || exit 1
-rumur --quiet --threads 4 --deadlock-detection off "$out/$name.m" -o "$out/$name.c" || exit 1
+rumur --quiet --threads "${MODEL_THREADS:-4}" --deadlock-detection off "$out/$name.m" -o "$out/$name.c" || exit 1
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || exit 1
 
 start=$(date +%s)
