@@ -36,7 +36,7 @@ Fix
   At any other height the router found no access point for their 146 pins (DRT-0073).
 - The tree builder rooted the clock at a ``CKINVDC`` cell, which the walk that hangs the SRAM clocks on the register tree did not know.
   The walk now takes ``CKINV`` cells as inverters.
-- laypnr's repair added 5,944 buffers against crosstalk on the global routes, seven of them into one carry chain of the prefetch scheduler, and took the worst slack from -3.6 to -122 ps.
+- The layout tool's repair added 5,944 buffers against crosstalk on the global routes, seven of them into one carry chain of the prefetch scheduler, and took the worst slack from -3.6 to -122 ps.
   That repair is turned off at the top (``tools/``).
 
 After the fix the worst paths at placement are logic inside the column (+13.9 ps), and global routing at placement leaves 419 gcell edges over their adjusted capacity, all with free tracks.
