@@ -31,11 +31,15 @@ layout::report_stage 10_extracted $repair_corners
 
 # SURPLUS HOLD CELLS
 # Hold repair can size a port's own buffer to a delay cell, and taking that
-# out would leave the port on logic
+# out would leave the port on logic. The supply pins are left out, because
+# the supply nets have ports too and would put every cell at a port.
 proc layout::at_port {inst} {
   foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
       return 1
     }
   }
@@ -167,23 +171,6 @@ check_placement
 global_route -end_incremental -congestion_report_file $layout::reports/eco2_congestion.rpt
 puts "eco: [expr {[layout::instance_count] - $before}] cells added in the second round"
 layout::route_again $layout::reports/eco2_drc.rpt
-
-# THIRD ROUND
-# A hold cell of the second round can leave a port path short at the slow
-# corner once it is routed (the x16 top's wb_in_data paths to the west
-# pass-through column, -8.5 ps). Only then the delay cells of ends that
-# miss setup are taken out where hold has room, with no hold repair after.
-layout::time_extracted 12_extracted
-set surplus [layout::surplus_hold_cells 0 $eco_hold_margin $eco_hold_guard]
-puts "eco: [llength $surplus] surplus hold cells in the third round"
-if {[llength $surplus] > 0} {
-  global_route -start_incremental
-  remove_buffers [get_cells $surplus]
-  detailed_placement
-  check_placement
-  global_route -end_incremental -congestion_report_file $layout::reports/eco3_congestion.rpt
-  layout::route_again $layout::reports/eco3_drc.rpt
-}
 
 # FILLERS
 # Plain fillers only, because decap cells beside routed wires can break the
