@@ -263,6 +263,16 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - serious
      - The ECO rounds free the nets kept from repair whose loads see more than 290 ps on the extracted wires, and repair_design buffers them with a 7% slew margin.
      - electrical check of ``top-route-8``
+   * - C12
+     - The ECO's removal of surplus hold cells took out nothing in any run: ``layout::at_port`` counted the supply nets' ports, so every cell stood at a port. The x16 top then missed setup by 8.5 ps on a ``wb_in_data`` path into the west pass-through column that carried four hold cells and 90 ps of spare hold at FF.
+     - serious
+     - Applied: supply pins are left out of the port test. The x16 top's first ECO round takes out 792 cells (setup +10.0 ps, hold +7.2 ps at the flow's final report), the 8-lane top's 403.
+     - flow final reports of both tops; whole sign-off of ``skb_top``
+   * - C13
+     - The x16 slice of 109.08 um with the base's 9.936 um channels put slices 1 and 3 half an M5 track off the top's tracks, and the router found no access point for their pins.
+     - serious
+     - Applied: slices stand a multiple of 0.432 um apart (10.152 um channels and a 72.792 um control column at x16), and the macro step stops on a slice off that step.
+     - routing of the x16 top
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)

@@ -455,7 +455,7 @@ The full-rate derivative's slice (``LANES`` = 16) has an outline of its own, der
 - Routed standard cells take 6,391 um2, and the eight macros with their taps 5,735 um2.
 - The total of 12,126 um2 needs a core of 23,319 um2 at 52%, which is 106.36 um wide at the same height.
 - The core is rounded up to 106.92 um (99 x 1.08 um), and the outline is 109.08 x 221.4 um.
-- The top grows by four times 3.24 um to 548.64 x 250.56 um, with the same columns, channels and spine.
+- The top grows to 549.288 x 250.56 um (2.19 to 1), with the same pass-through columns and spine. Each slice must stand a multiple of 0.432 um (three M5 tracks, eight sites) from slice 0, or its M5 pins fall between the top's tracks, so the channels are 10.152 um and the control column 72.792 um.
 
 The macro stacks sit flush with the top of the core and leave a band of about 51 um at the south edge for the ingress, lanes and egress.
 A soft blockage 2.16 um wide beside each macro pin edge keeps room for hold buffers.

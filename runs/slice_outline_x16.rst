@@ -56,7 +56,7 @@ routed cells                   34,619          38,864
 
 The macro columns, pin edges, the north pin span, the strap grid and the hold buffer strips are those of the 8-lane slice.
 The datapath between the macro columns is 73.48 um wide, 3.24 um more than before.
-The top follows the four slices and grows by 12.96 um to 548.64 x 250.56 um (2.19 to 1), with the same pass-through columns, channels and control column.
+The top follows the four slices. At first it grew by 12.96 um to 548.64 x 250.56 um with the same channels and control column, but the router then found no access to the pins of slices 1 and 3, which stood half an M5 track off (review row C13). The x16 top is therefore 549.288 x 250.56 um (2.19 to 1), with 10.152 um channels and a 72.792 um control column, so that every slice stands a multiple of 0.432 um from slice 0.
 
 Layout and sign-off
 -------------------
@@ -108,7 +108,7 @@ Top placement
 The x16 top was taken through placement (``make top-place-x16``) on the views of this slice.
 Its floorplan scripts find the slices, macros and pins by query, so only the outline changed.
 ``make check-floorplan-x16`` passed all 83 checks of both levels (channels 9.936 um, aspect 2.19, 49 M8 straps of each rail at 5 um).
-The 8-lane top was placed from the same commit for comparison.
+The 8-lane top was placed from the same commit for comparison. These placements are of the first x16 outline, before the channels were widened.
 
 =====================================  ================  ================
 figure at placement                    8 lanes           16 lanes
