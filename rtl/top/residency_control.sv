@@ -766,9 +766,23 @@ module residency_control (
   end
 
 `ifndef SYNTHESIS
+  // A gate-level run starts every register at random, so the reset path
+  // can show up to three low edges before the real reset. The checks
+  // start once rst_n has been low at four edges.
+  bit [2:0] reset_edges = '0;
+  bit       reset_seen;
+
+  assign reset_seen = reset_edges[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   // The look-ahead context is dropped by any change of its tag's state
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       fast_resident: assert (port_user != PORT_DECODER_FAST || port_state == RESIDENT);
       two_reading: assert (!(older_pending && reader_moves));
     end
