@@ -233,8 +233,8 @@ $(PICTURES):
 # the 8-lane block at the top of the folder and the derivative in x16/.
 # The manifest names the run of each level, which make cannot know.
 HANDOFF := $(BUILD)/handoff
-SLICE_RUN ?= slice-route-5
-TOP_RUN ?= top-route-8
+SLICE_RUN ?= slice-route-6
+TOP_RUN ?= top-route-9
 X16_SLICE_RUN ?=
 X16_TOP_RUN ?=
 MODES := func shift

@@ -371,3 +371,43 @@ A dash means that the stage does not give the figure.
      - -
      - -
      - ``port_skew.rst``
+   * - slice-x16-route-2
+     - skb_slice_x16
+     - layout of the RTL with the unpacker's fix (files equal to c395210), routed, GDS, views; the flow's final report
+     - +25.2
+     - 0
+     - +8.9
+     - not read
+     - 0 markers
+     - see ``slice_outline_x16.rst``
+     - ``release.rst``
+   * - top-x16-route-1
+     - skb_top_x16
+     - 549.288 x 250.56 um with 10.152 um channels on slice-x16-route-2; routed, GDS; the ECO's surplus hold cells found again (review row C12); the flow's final report
+     - +10.0
+     - 0
+     - +7.2
+     - not read
+     - 0 markers
+     - -
+     - ``release.rst``
+   * - slice-route-6
+     - skb_slice
+     - clean build of c395210, whole sign-off
+     - +12.3 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 5,947
+     - ``release.rst``
+   * - top-route-9
+     - skb_top
+     - clean build of c395210, whole sign-off: SIGNOFF FAIL on one electrical item (``dec_tag[4]`` without a port buffer)
+     - +11.0 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 8,700
+     - ``release.rst``

@@ -1,6 +1,47 @@
 Clean builds and releases
 =========================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 adds the full-rate derivative and changes the RTL of both configurations (the top's tensor change with a look-ahead, review row X1, and the unpacker's start-up, row X2).
+A fresh clone of commit c395210, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` on ten cores, while the test command ran beside it on five.
+It laid out the 8-lane levels again (runs ``slice-route-6`` and ``top-route-9``), ran the whole sign-off of each and the project's own checks, and wrote ``runs/signoff.csv``.
+A first start of this run, on commit bb686b0, failed the slice's gate-level simulation: every run from a start with all registers at one tripped the new assertion ``fast_resident`` at time 0, before any reset. The assertions now wait for the reset, as the older ones do (c395210).
+
+.. code-block:: text
+
+   SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  gatesim      22 of 22 items passed, 1044 s
+   PASS  mutants      2 of 2 items passed, 1178 s         slice run: 100% caught, control draw 90%
+   PASS  ir           2 of 2 items passed, 1274 s         0.29%
+   SIGNOFF FAIL skb_top (not signed off): 28 passed; failed: electrical
+   FAIL  electrical   12 of 13 items passed, 1153 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: dec_tag[4]
+   PASS  slack        36 of 36 items passed, 1154 s        setup +11.0 ps at SS, hold +7.2 ps at FF
+   PASS  ir           2 of 2 items passed, 1547 s         1.52%
+   PASS  mutants      2 of 2 items passed, 2555 s         28 of 30 caught; control draw 15 of 20
+
+The top's rows in ``runs/signoff.csv`` were written by this failing run. The make run stopped at the top, so the project's own checks did not run on this build.
+
+The derivative was laid out in the working build folder from files equal to c395210 in everything that the design and the flow read (``slice-x16-route-2``, ``top-x16-route-1``), and its levels were judged by groups of checks, not by a whole run:
+
+.. code-block:: text
+
+   skb_slice_x16: every group up to the bench passed (a run stopped before gate-level simulation), then
+   PASS  gatesim      22 of 22 items passed, 1336 s
+   PASS  ir           2 of 2 items passed, 1372 s         0.24%, fed at the x16 top's M8 crossings
+   PASS  drc          3 of 3 items passed, 1556 s
+   skb_top_x16:
+   PASS  electrical   13 of 13 items passed, 534 s
+   PASS  parasitics   3 of 3 items passed, 537 s
+   PASS  slack        36 of 36 items passed, 538 s        setup +13.2 ps at SS, hold +7.2 ps at FF
+   PASS  corners      11 of 11 items passed, 538 s
+
+The test command on a clean clone of c395210 gave, for the derivative, bench 16 of 16 with the workload at 1,024 sums in 1,030 cycles, 99.2% of lines and 98.7% of branches, and 28 of 30 mutants (control draw 15 of 20); for the 8-lane block 1,024 sums in 2,047 cycles and the same mutant figures.
+
+Not run in this session: the whole sign-off of both derivative levels with its record, flat timing and own checks of the derivative, ``make release`` for either configuration, and ``make handoff``.
+
 Release 1.1
 -----------
 
