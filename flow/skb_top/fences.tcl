@@ -42,3 +42,28 @@ proc layout::drop_fences {} {
   }
   puts "fences: $count taken down"
 }
+
+# PORT BUFFERS KEPT
+# Setup repair takes out buffers that cost time. On the routed top of
+# release 1.2 it took out the buffer of the input dec_tag[4], whose pin now
+# feeds the look-ahead's compare at the pins, and the port then met an XNOR
+# and a register directly. The net between each named port and its own
+# buffer is held as it is, so that no later step takes the buffer out; the
+# buffer itself may still be sized. Holding every port's net instead changed
+# the repair of the whole top: the pass-through crossings missed setup by
+# 160 ps and 112 of their buffers were rebuilt as inverters at the ports.
+proc layout::hold_port_buffers {ports} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      error "ports: $port has no lone buffer to hold"
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "ports: $held port nets held with their buffers"
+  return $held
+}

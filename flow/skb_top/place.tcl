@@ -45,6 +45,7 @@ buffer_ports -inputs -outputs
 # The buffers of the pass-through, DMA and register ports join the fences
 # of their cells
 layout::fence_port_buffers [layout::ports {*}$fenced_port_buses]
+layout::hold_port_buffers [layout::ports {*}$held_port_buses]
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density

@@ -81,6 +81,9 @@ set place_density 0.55
 set fenced_port_buses {wb_in_data wb_in_side wb_out_data wb_out_side dma_link_up dma_tx_valid dma_tx_kind dma_tx_tag
   dma_tx_slice dma_tx_line dma_tx_data dma_tx_credit dma_rx_valid dma_rx_kind dma_rx_tag dma_rx_slice dma_rx_line
   dma_rx_data dma_rx_credit reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+# The decoder's control inputs feed the look-ahead's compare at the pins,
+# and keep their port buffers through setup repair
+set held_port_buses {dec_valid dec_tag dec_last}
 set crossing_stages 8
 set crossing_buffer BUFx6f_ASAP7_75t_R
 set east_band 30.0
