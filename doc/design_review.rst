@@ -273,6 +273,16 @@ Each was worked from a report or a failing check, and the RTL changes among them
      - serious
      - Applied: slices stand a multiple of 0.432 um apart (10.152 um channels and a 72.792 um control column at x16), and the macro step stops on a slice off that step.
      - routing of the x16 top
+   * - C14
+     - Setup repair at placement takes out buffers that cost time, and took out the port buffer of ``dec_tag[4]`` once the tag pins fed the look-ahead's compare (review row X1): the port met an XNOR and a register directly, and the top's sign-off failed ``port_buffers``.
+     - serious
+     - Applied: the nets between ``dec_valid``, ``dec_tag`` and ``dec_last`` and their own buffers are held (dont-touch) from placement on, and the buffers may still be sized. Holding every port's net instead changed the whole top's repair and left the pass-through crossings 160 ps short at the flow's final report, so it was not kept.
+     - whole sign-off of ``skb_top`` and ``skb_top_x16`` (electrical, ``port_buffers``)
+   * - C15
+     - The tree stage takes buffers out of the pass-through column's branch to bring the column to the mean clock arrival (``layout::bring_to_mean``). On the x16 top it took out two leaf buffers of one register each: the column's mean did not move, and flat timing put ``u_passthrough.west_data[165]`` 55.2 ps before the mean of the port registers at SS, against 47.2 ps.
+     - serious
+     - Applied: only a buffer above at least half of the column's registers is taken out. The x16 top then keeps both leaf buffers, and the 8-lane top, which took out none, is unchanged.
+     - ``make flat-timing-x16``; whole sign-off of ``skb_top_x16``
    * - M1
      - The bytes-in-last-line field of a segment close (``wclose_bytes``, 6 bits a slice) is carried from the packer's line queue through the slice port, the top's port register and the chain writer into bits 16:11 of every segment table entry, and nothing reads those bits. A mutant that sets the field to the packer's offset on every line (``line_packer.sv:76``) changes no port of the top.
      - minor (about 130 flops and a slice port of 6 pins that serve no function)

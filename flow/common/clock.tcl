@@ -192,6 +192,7 @@ proc layout::mean_early_arrival {pins} {
 proc layout::pure_branches {all pattern} {
   set pure [dict create]
   set mixed [dict create]
+  variable branch_registers [dict create]
   foreach pin $all {
     set inside [string match $pattern [get_full_name [get_cells -of_objects $pin]]]
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -202,6 +203,7 @@ proc layout::pure_branches {all pattern} {
       }
       if {$inside} {
         dict set pure [$driver getName] $driver
+        dict incr branch_registers [$driver getName]
       } else {
         dict set mixed [$driver getName] 1
       }
@@ -229,7 +231,13 @@ proc layout::net_driver_or_null {net} {
 # them, setup. Such buffers (one load, a buffer or inverter above them,
 # every register below them in the column) are taken out while the column stays later than
 # the mean by over half of the buffer's delay, at the fast corner.
+# Only a buffer above at least half of the column's registers is taken out.
+# On the x16 top, two leaf buffers of one register each were taken out:
+# the column's mean did not move, and the two registers came 55 and 38 ps
+# before the mean of the port registers at SS in flat timing, against a
+# bar of 47.2 ps.
 proc layout::bring_to_mean {clock patterns} {
+  variable branch_registers
   set all [register_clock_pins $clock *]
   foreach pattern $patterns {
     set column [register_clock_pins $clock $pattern]
@@ -244,6 +252,9 @@ proc layout::bring_to_mean {clock patterns} {
       set best NULL
       set best_length 0
       dict for {name buffer} [pure_branches $all $pattern] {
+        if {2 * [dict get $branch_registers $name] < [llength $column]} {
+          continue
+        }
         set output [[repeater_output $buffer] getNet]
         set loads {}
         foreach iterm [$output getITerms] {
