@@ -411,3 +411,43 @@ A dash means that the stage does not give the figure.
      - 0 (sign-off)
      - 8,700
      - ``release.rst``
+   * - slice-route-7
+     - skb_slice
+     - new build folder on a new machine, flow of 20032e7 (the DEF is the same at 292502b), whole sign-off
+     - +12.3 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 5,947
+     - ``release.rst``
+   * - slice-x16-route-3
+     - skb_slice_x16
+     - same build folder, flow of 20032e7 (the DEF is the same at 292502b), whole sign-off
+     - +39.6 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 6,389
+     - ``release.rst``
+   * - top-x16-route-2
+     - skb_top_x16
+     - flow of 292502b: decoder port buffers held (C14), column buffers taken out only above half the column (C15), via cell renamed in the GDS; whole sign-off
+     - +6.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 8,581
+     - ``release.rst``
+   * - top-route-10
+     - skb_top
+     - same build folder, flow of 292502b (as top-x16-route-2); whole sign-off SIGNOFF PASS
+     - +7.5 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 8,474
+     - ``release.rst``

@@ -5,42 +5,82 @@ Release 1.2, in progress
 ------------------------
 
 Release 1.2 adds the full-rate derivative and changes the RTL of both configurations (the top's tensor change with a look-ahead, review row X1, and the unpacker's start-up, row X2).
-A fresh clone of commit c395210, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` on ten cores, while the test command ran beside it on five.
-It laid out the 8-lane levels again (runs ``slice-route-6`` and ``top-route-9``), ran the whole sign-off of each and the project's own checks, and wrote ``runs/signoff.csv``.
-A first start of this run, on commit bb686b0, failed the slice's gate-level simulation: every run from a start with all registers at one tripped the new assertion ``fast_resident`` at time 0, before any reset. The assertions now wait for the reset, as the older ones do (c395210).
+Its figures come from one build folder, laid out from scratch on a new machine, of the flow at commit 292502b with the RTL of c395210 (no RTL has changed since).
+The four levels were laid out there (runs ``slice-route-7``, ``top-route-10``, ``slice-x16-route-3``, ``top-x16-route-2``), and the sign-off command ran on each level as a whole, one run at a time, with ``--record``, which wrote ``runs/signoff.csv`` (rows ``skb_slice``, ``skb_top``, ``skb_slice_x16`` and ``skb_top_x16``).
+
+Three flow faults were found on this build and fixed before the tops' runs, each in its own commit:
+
+- ``port_buffers`` (review row C14, 20032e7): setup repair at placement took the buffer of ``dec_tag[4]`` out; the nets between the decoder's control inputs and their own buffers are now held.
+- Flat port skew of the x16 top (row C15, 140b303): the tree stage took two leaf buffers of one register each out of the west pass-through column, and ``make flat-timing-x16`` put ``u_passthrough.west_data[165]`` 55.2 ps before the mean at SS (bar 47.2 ps). Only a buffer above half of the column's registers may now go. At 8 lanes the rule now takes out one buffer above the column (13.6 ps), so the 8-lane top was laid out again.
+- LVS of the x16 top (292502b): the top's and the slice's DEF both define a via cell ``VIA_VIA45_1_2_58_58`` of different widths, and the GDS merge drew the slice with the top's. The block's cell is now renamed; no other level renames a cell.
+
+The slices were first signed off on layouts made before the last two commits. Laid out again at 292502b, both gave the same DEF, byte for byte.
+Their GDS files, streamed again by the script of 292502b, differ from the earlier stream only in date records (the 8-lane slice's, compared record by record with a stream of the same DEF by the earlier script: 242 BGNLIB and BGNSTR records, nothing else), but the top's ``levels`` check asks for a run of the slice on the very file, so both slices' whole runs were repeated on the final files (SIGNOFF PASS, the same figures).
+
+Sign-off runs, in the order they ran:
 
 .. code-block:: text
 
+   skb_slice (slice-route-7), 22 min, on the first stream; repeated on the final GDS in 16 min with the same verdict and figures:
    SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  gatesim      22 of 22 items passed, 1044 s
-   PASS  mutants      2 of 2 items passed, 1178 s         slice run: 100% caught, control draw 90%
-   PASS  ir           2 of 2 items passed, 1274 s         0.29%
-   SIGNOFF FAIL skb_top (not signed off): 28 passed; failed: electrical
-   FAIL  electrical   12 of 13 items passed, 1153 s
-           fail port_buffers: 1 ports meet logic with no buffer or pad between: dec_tag[4]
-   PASS  slack        36 of 36 items passed, 1154 s        setup +11.0 ps at SS, hold +7.2 ps at FF
-   PASS  ir           2 of 2 items passed, 1547 s         1.52%
-   PASS  mutants      2 of 2 items passed, 2555 s         28 of 30 caught; control draw 15 of 20
+   PASS  slack        36 of 36 items passed, 122 s       setup +12.3 ps at SS, hold +6.5 ps at FF
+   PASS  gatesim      22 of 22 items passed, 1166 s
+   PASS  mutants      2 of 2 items passed, 1238 s        100% caught, control draw 90%
+   PASS  ir           2 of 2 items passed, 1302 s        0.29%
 
-The top's rows in ``runs/signoff.csv`` were written by this failing run. The make run stopped at the top, so the project's own checks did not run on this build.
+   skb_slice_x16 (slice-x16-route-3), 21 min, on the first stream; repeated on the final GDS (see below):
+   SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        36 of 36 items passed, 140 s       setup +39.6 ps at SS, hold +8.8 ps at FF
+   PASS  gatesim      22 of 22 items passed, 1145 s
+   PASS  mutants      2 of 2 items passed, 1229 s        100% caught, control draw 90%
+   PASS  ir           2 of 2 items passed, 1255 s        0.24%
 
-The derivative was laid out in the working build folder from files equal to c395210 in everything that the design and the flow read (``slice-x16-route-2``, ``top-x16-route-1``), and its levels were judged by groups of checks, not by a whole run:
+   skb_top_x16 (top-x16-route-2), 77 min:
+   SIGNOFF FAIL skb_top_x16 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail skb_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  bench        16 of 16 items passed, 386 s       sum_rate 0.994 (1,024 sums in 1,030 cycles), lanes 16
+   PASS  gatesim      24 of 24 items passed, 769 s
+   PASS  slack        36 of 36 items passed, 793 s       setup +6.8 ps at SS, hold +7.1 ps at FF
+   PASS  ir           2 of 2 items passed, 1208 s        1.06%
+   PASS  mutants      2 of 2 items passed, 1565 s        28 of 30 caught; control draw 75%
+   PASS  clocks       16 of 16 items passed, 4595 s
+
+   skb_top (top-route-10), on the final files:
+   SIGNOFF PASS skb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16 items passed, 481 s
+   PASS  gatesim      24 of 24 items passed, 646 s
+   PASS  slack        36 of 36 items passed, 555 s
+   PASS  ir           2 of 2 items passed, 850 s
+   PASS  mutants      2 of 2 items passed, 1219 s
+   PASS  clocks       16 of 16 items passed, 4175 s
+
+The x16 top's whole run failed ``levels`` alone.
+The slice's GDS had been streamed again by the new script of 292502b after the slice's run, which changed only its date records, and the check asks for a run of the slice on the very file.
+The slice's whole run was repeated on that file (16 min, same figures), and ``--only levels`` on the top then passed:
 
 .. code-block:: text
 
-   skb_slice_x16: every group up to the bench passed (a run stopped before gate-level simulation), then
-   PASS  gatesim      22 of 22 items passed, 1336 s
-   PASS  ir           2 of 2 items passed, 1372 s         0.24%, fed at the x16 top's M8 crossings
-   PASS  drc          3 of 3 items passed, 1556 s
-   skb_top_x16:
-   PASS  electrical   13 of 13 items passed, 534 s
-   PASS  parasitics   3 of 3 items passed, 537 s
-   PASS  slack        36 of 36 items passed, 538 s        setup +13.2 ps at SS, hold +7.2 ps at FF
-   PASS  corners      11 of 11 items passed, 538 s
+   SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  levels       1 of 1 items passed, 19 s
 
-The test command on a clean clone of c395210 gave, for the derivative, bench 16 of 16 with the workload at 1,024 sums in 1,030 cycles, 99.2% of lines and 98.7% of branches, and 28 of 30 mutants (control draw 15 of 20); for the 8-lane block 1,024 sums in 2,047 cycles and the same mutant figures.
+So every check of ``skb_top_x16`` has passed on these files, but not in one whole run: that would take another 77 minutes, which this session did not have.
 
-Not run in this session: the whole sign-off of both derivative levels with its record, flat timing and own checks of the derivative, ``make release`` for either configuration, and ``make handoff``.
+Earlier in this session, the 8-lane top laid out with the flow of 20032e7 passed ``electrical`` (with ``port_buffers``) and ``slack`` in a ``--only`` run (setup +10.6 ps, hold +7.0 ps); a whole run of it was stopped once the tree stage's fix (C15) changed that layout.
+Its every finished check had passed (23 of them, up to ``drc``).
+
+The project's own checks ran on the final layouts of both configurations (``make own-checks`` on ``top-route-10``, ``make own-checks-x16`` on ``top-x16-route-2`` before its GDS was streamed again):
+
+- cell check: no barred cell in any of the eight netlists; SLVT 1.7% and 2.9% of the 8-lane slice (synthesized, routed), 4.7% and 9.2% of its top; 1.5% and 2.6% of the x16 slice, 4.8% and 9.3% of its top.
+- floorplan: 83 checks pass at each configuration. Feed points of the slice's IR check match the routed top: 836 a rail at 8 lanes, 836 (VDD) and 880 (VSS) at x16.
+- scan shift: 20 slice chains and 100 top chains, 64 bits past each, in both configurations. Four-state check: no unknown control output in either. Unit benches pass, with every bad input failing as it must.
+- flat timing, 8 lanes: functional +4.4 ps setup and +18.0 ps hold at SS, +234.8 and +6.5 ps at FF; shift +706.9 and +18.0 ps at SS, +836.2 and +6.5 ps at FF. Port registers within +39.4 ps of the mean at SS and +42.9 ps at FF (bar 47.2 ps); in shift mode +42.0 and +49.5 ps (bar 500 ps).
+- flat timing, x16: functional +4.8 ps setup and +21.9 ps hold at SS, +222.8 and +7.1 ps at FF; shift +691.5 and +21.9 ps at SS, +827.7 and +7.1 ps at FF. Port registers within +46.3 ps of the mean at SS (``u_passthrough.east_data[61]``) and +33.2 ps at FF; in shift mode -58.3 and -24.1 ps.
+
+The test command ``.ci/run`` ran on a clean clone of 292502b with an empty HOME: 21 of 21 steps in 60 minutes, on three cores beside the sign-off runs.
+
+Not run in this session: ``make release`` for either configuration, a second whole run of ``skb_top_x16``, and ``make handoff``.
+The DRC deck ran on a fifth of each top's windows (281 of 1,404 at 8 lanes, 286 of 1,430 at x16), as in every top run.
 
 Release 1.1
 -----------

@@ -15,21 +15,56 @@ skb_slice,setup_slack_ns,0.012346
 skb_slice,synth_cells,29963
 skb_slice,timed_endpoints,43904
 skb_slice,wire_length_um,294766
+skb_slice_x16,bench_cycles,2710
+skb_slice_x16,bench_lanes,16
+skb_slice_x16,bench_sum_beats,1024
+skb_slice_x16,bench_window_cycles,1030
+skb_slice_x16,cell_area_um2,6388.81
+skb_slice_x16,core_area_um2,23441.1
+skb_slice_x16,die_area_um2,24150.3
+skb_slice_x16,excepted_endpoints,0
+skb_slice_x16,exceptions,2
+skb_slice_x16,hold_slack_ns,0.008762
+skb_slice_x16,period_ns,0.943
+skb_slice_x16,power_mw,62.9432
+skb_slice_x16,setup_slack_ns,0.039585
+skb_slice_x16,synth_cells,32425
+skb_slice_x16,timed_endpoints,45556
+skb_slice_x16,wire_length_um,309889
 skb_top,bench_cycles,3765
 skb_top,bench_lanes,8
 skb_top,bench_sum_beats,1024
 skb_top,bench_window_cycles,2047
-skb_top,cell_area_um2,8700.34
+skb_top,cell_area_um2,8473.79
 skb_top,core_area_um2,131374
 skb_top,die_area_um2,134220
 skb_top,excepted_endpoints,300
 skb_top,exceptions,14
-skb_top,hold_slack_ns,0.007211
+skb_top,hold_slack_ns,0.006889
 skb_top,max_delays_ns,5.943
 skb_top,period_ns,0.943
-skb_top,power_mw,272.667
-skb_top,setup_slack_ns,0.010993
+skb_top,power_mw,272.015
+skb_top,setup_slack_ns,0.007506
 skb_top,sum_rate,1.00049
 skb_top,synth_cells,34759
 skb_top,timed_endpoints,53064
-skb_top,wire_length_um,1.33535e+06
+skb_top,wire_length_um,1.32158e+06
+skb_top_x16,bench_cycles,2710
+skb_top_x16,bench_lanes,16
+skb_top_x16,bench_sum_beats,1024
+skb_top_x16,bench_window_cycles,1030
+skb_top_x16,cell_area_um2,8581.02
+skb_top_x16,core_area_um2,134725
+skb_top_x16,die_area_um2,137630
+skb_top_x16,excepted_endpoints,300
+skb_top_x16,exceptions,14
+skb_top_x16,hold_slack_ns,0.007123
+skb_top_x16,lanes,16
+skb_top_x16,max_delays_ns,5.943
+skb_top_x16,period_ns,0.943
+skb_top_x16,power_mw,28.8379
+skb_top_x16,setup_slack_ns,0.006803
+skb_top_x16,sum_rate,0.994175
+skb_top_x16,synth_cells,34767
+skb_top_x16,timed_endpoints,53064
+skb_top_x16,wire_length_um,1.34591e+06

@@ -7,8 +7,9 @@ The top keeps the lifetime, descriptor and segment tables, spills tensors to the
 
 ![routed skb_top](runs/pictures/skb_top_routed.png)
 
-The routed top with its four slices (run `top-route-9`, commit c395210).
+The routed 8-lane top with its four slices (run `top-route-10`, commit 292502b).
 The die is 535.68 x 250.56 um, or 134,220 um2.
+The full-rate derivative's routed top is `runs/pictures/skb_top_routed_x16.png` (run `top-x16-route-2`).
 
 ## Release 1.2, in progress
 
@@ -17,53 +18,64 @@ The 8-lane block (`skb_slice`, `skb_top`, no define) gives one 64-byte sum every
 The full-rate derivative (`skb_slice_x16`, `skb_top_x16`, define `SKB_LANES=16`, `make TARGET-x16`, build folder `build/x16`) gives one sum every cycle.
 Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, Residency, Tensor change) and the unpacker's start-up fix (review rows X1 and X2).
 
-The 8-lane figures below come from commit c395210: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone rebuilt both levels (runs `slice-route-6` and `top-route-9`), ran the whole sign-off of each level and the project's own checks, and wrote `runs/signoff.csv` (`runs/release.rst`).
-The top failed one item of its sign-off, `make release` has not been run, and the derivative has not had a whole sign-off, so release 1.2 is not complete.
+All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
+The sign-off command ran once as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`).
+Laid out again at 292502b, the slices give the same DEF byte for byte as their first sign-off runs; their GDS was streamed again (only date records changed), and both slices' whole runs were repeated on the final files (`runs/release.rst`).
+Release 1.2 is not complete: `make release` has not been run for either configuration, and the x16 top has not passed all its checks within one whole run (see Status).
 
 ## Targets and results, 8 lanes
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-6`, c395210 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, electrical fails one item (port `dec_tag[4]` meets logic with no buffer between) | `top-route-9`, c395210 |
-| core clock at SS, slice | 943 ps, setup and hold met | +12.3 ps setup at SS, +6.5 ps hold at FF | `slice-route-6` |
-| core clock at SS, top | 943 ps, setup and hold met | +11.0 ps setup at SS, +7.2 ps hold at FF, with the slices' views | `top-route-9` |
-| flat timing across both levels | met at SS and FF in both modes | not run on this build (the make run stops at the top's failing check, before the own checks); release 1.1 passed | `make flat-timing`, `top-route-9` |
-| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | not run on this build; the script-chosen delay gave +30.6 ps at SS and -32.3 ps at FF on `top-clock-6` | `make flat-timing`, `top-route-9` |
-| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | bench `test=workload`, c395210 |
-| refetch latency | at most 7 cycles | 7 cycles | unit benches `tests/unit`, c395210 |
-| cells a slice | about 26,000 (estimate) | 29,963 synthesized, 35,548 placed | `slice-route-6` |
-| top's own cells | about 17,000 (estimate) | 34,759 synthesized, 57,575 placed | `top-route-9` |
-| slice utilization | 52% | 51.2% | `slice-route-6` |
-| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-9`, `slice-route-6` |
-| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 | `make check-floorplan-routed`, `top-route-9` |
-| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings; top 1.52% | `slice-route-6`, `top-route-9` |
-| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.5% of lines, 98.7% of branches, mutants 28 of 30 (control draw 15 of 20) | `slice-route-6`, `top-route-9` |
-| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-6`, `top-route-9` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-7`, 292502b |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-route-10`, 292502b |
+| core clock at SS, slice | 943 ps, setup and hold met | +12.3 ps setup at SS, +6.5 ps hold at FF | `slice-route-7` |
+| core clock at SS, top | 943 ps, setup and hold met | +7.5 ps setup at SS, +6.9 ps hold at FF, with the slices' views | `top-route-10` |
+| flat timing across both levels | met at SS and FF in both modes | functional: +4.4 ps setup and +18.0 ps hold at SS, +234.8 and +6.5 ps at FF; shift: +706.9 and +18.0 ps at SS, +836.2 and +6.5 ps at FF | `make flat-timing`, `top-route-10` |
+| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | functional +39.4 ps at SS, +42.9 ps at FF; shift mode +42.0 and +49.5 ps (bar 500 ps) | `make flat-timing`, `top-route-10` |
+| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | sign-off bench, `slice-route-7` |
+| refetch latency | at most 7 cycles | 7 cycles | unit benches `tests/unit`, 292502b |
+| cells a slice | about 26,000 (estimate) | 29,963 synthesized, 35,548 placed | `slice-route-7` |
+| top's own cells | about 17,000 (estimate) | 34,759 synthesized, 54,312 placed | `top-route-10` |
+| slice utilization | 52% | 51.2% | `slice-route-7` |
+| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-10`, `slice-route-7` |
+| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 (83 floorplan checks pass) | `make check-floorplan-routed`, `top-route-10` |
+| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.52% | `slice-route-7`, `top-route-10` |
+| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.5% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-route-7`, `top-route-10` |
+| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-7`, `top-route-10` |
+| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.7% and 2.9% of the slice (synthesized, routed), 4.7% and 9.2% of the top | `scripts/check_cells.py` |
+| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make scan-shift xcheck`, `top-route-10` |
 
 ## Targets and results, full-rate derivative (16 lanes)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sum rate | `sum_beats / window_cycles` at least 0.99 | 0.994 (1,024 sums in 1,030 cycles); every rate check of the bench passes (192 sums in 192 cycles each) | bench at 16 lanes, c395210 |
-| lanes | 16 | 16 | bench, c395210 |
-| tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, c395210 |
-| bench, coverage, mutants | as the base | bench 16 of 16 runs; 99.2% of lines, 98.7% of branches; mutants 28 of 30, control draw 75% | `.ci/run` step `ci-bench-x16`, c395210 |
-| core clock at SS, slice | 943 ps | +25.2 ps setup, +8.9 ps hold (flow's final report) | `slice-x16-route-2` |
-| core clock at SS, top | 943 ps | +13.2 ps setup at SS, +7.2 ps hold at FF (sign-off's slack, corners, parasitics and electrical checks pass) | `top-x16-route-1`, `signoff run --only` |
-| slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 52% (flow) | `slice-x16-route-2` |
-| top outline | about 548 x 251 um, channels at most 12 um, about 2:1 | 549.288 x 250.56 um, 10.152 um channels, 2.19 | `top-x16-route-1` |
-| cells | estimates as the base | slice 32,433 synthesized, 38,314 routed; top 34,773 synthesized, 57,714 routed | `slice-x16-route-2`, `top-x16-route-1` |
-| banned cells, SLVT share | 0, at most 28% | 0; SLVT 2.6% of the slice, 7.6% of the top | `scripts/check_cells.py` |
-| sign-off | SIGNOFF PASS at both levels | not run as a whole. Slice: every group up to the bench passed in a run on `slice-x16-route-2` that was stopped before gate-level simulation, and gate-level simulation (22 of 22), IR and DRC then passed in a run of their own; coverage, mutants, levels and the record were not run at this level. Top: setup, hold, corners, parasitics and electrical pass; the other checks were not run. The early sign-off of both levels passes in CI. | `signoff run --only`, see Status |
-
-The x16 layouts were built in the working build folder from files equal to commit c395210 in everything that the design and the flow read; they are not from the clean build.
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-3`, 292502b |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in its whole run on one check, `levels`: the slice's GDS had been streamed again (its date records only) after the slice's run; 28 checks pass. The slice's whole run was then repeated on that file (SIGNOFF PASS), and `levels` passes in a run of its own (`--only levels`) | `top-x16-route-2`, 292502b |
+| sum rate | `sum_beats / window_cycles` at least 0.99 | 0.994 (1,024 sums in 1,030 cycles); the goals `sum_rate` and `lanes` pass | sign-off bench, `top-x16-route-2` |
+| lanes | 16 | 16 | sign-off bench |
+| tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 292502b |
+| core clock at SS, slice | 943 ps, setup and hold met | +39.6 ps setup at SS, +8.8 ps hold at FF | `slice-x16-route-3` |
+| core clock at SS, top | 943 ps, setup and hold met | +6.8 ps setup at SS, +7.1 ps hold at FF, with the slices' views | `top-x16-route-2` |
+| flat timing across both levels | met at SS and FF in both modes | functional: +4.8 ps setup and +21.9 ps hold at SS, +222.8 and +7.1 ps at FF; shift: +691.5 and +21.9 ps at SS, +827.7 and +7.1 ps at FF | `make flat-timing-x16`, `top-x16-route-2` |
+| clock at port registers, flat | within 47.2 ps of the mean | functional +46.3 ps at SS (`u_passthrough.east_data[61]`), +33.2 ps at FF; shift mode -58.3 and -24.1 ps (bar 500 ps) | `make flat-timing-x16`, `top-x16-route-2` |
+| slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51.5% | `slice-x16-route-3` |
+| top outline | about 548 x 251 um, channels at most 12 um, about 2:1 | 549.288 x 250.56 um, 10.152 um channels, 2.19 (83 floorplan checks pass) | `top-x16-route-2` |
+| cells | estimates as the base | slice 32,425 synthesized, 38,314 placed; top 34,767 synthesized, 55,521 placed | `slice-x16-route-3`, `top-x16-route-2` |
+| static IR drop | at most 3% a rail | slice 0.24% fed at the x16 top's M8 crossings (836 and 880 points, matching the routed top); top 1.06% | `slice-x16-route-3`, `top-x16-route-2` |
+| bench coverage, mutants | as the base | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.2% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-x16-route-3`, `top-x16-route-2` |
+| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-x16-route-3`, `top-x16-route-2` |
+| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.5% and 2.6% of the slice, 4.8% and 9.3% of the top | `scripts/check_cells.py` |
+| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make own-checks-x16` |
 
 ## Status
 
-- 8 lanes: SIGNOFF PASS at `skb_slice`; SIGNOFF FAIL at `skb_top` on one electrical item: the input `dec_tag[4]` reaches logic with no buffer between. The tag pins now feed the look-ahead's compare at the pins, and the layout's repair left this one port without its buffer; the cause is not yet found and fixed, and the project's own checks (flat timing, scan shift, routed floorplan, slice feed points) were therefore not run on this build.
-- Derivative: the bench with coverage and mutants and the early sign-off of both levels pass in CI. Both levels route with setup and hold met in the flow's own reports. The whole sign-off of `skb_slice_x16` and `skb_top_x16`, their flat timing and own checks, and `make release` for both configurations have not been run. They are the open work of release 1.2.
-- The test command `.ci/run` passed 21 of 21 steps on a clean clone of c395210 with an empty HOME in 47 min, on 5 cores beside the sign-off run. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
+- 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches).
+- Derivative: SIGNOFF PASS at `skb_slice_x16`. The whole run of `skb_top_x16` passed 28 checks and failed `levels` alone, because the slice's GDS had been streamed again (date records only) after the slice's run; the slice's whole run was repeated on that file and passed, and `levels` then passed in a run of its own. Every check of the x16 top has passed on these files, but not within one whole run: a second whole run (77 minutes) did not fit into the session. Its own checks pass.
+- `make release` was not run for either configuration. Each top's whole run takes 60 to 77 minutes, and the record runs, three flow faults found on this build (review rows C14, C15 and the GDS via names) and the repeated slice runs used the session. Release 1.2 is therefore not complete.
+- `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`).
+- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
+- GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
 Open items and known weaknesses:
 
@@ -73,7 +85,9 @@ Open items and known weaknesses:
 - The top's IR check counts each slice's current at the centre of its supply pins (`runs/top_ir.rst`).
 - The interface's 10 cycles from a head spill's last line to `enc_ready` are checked by `tests/unit/run_head_spill.sh` in cases without a running read. With a read running, a segment freed by the read cannot be told at the ports from one freed by the spill, so those waits are not judged.
 - The prefetch search accepts only layers at or above `LAYER` current and within the distance, while `doc/interface.rst` states the window modulo 256.
+- Flat timing leaves little margin: +4.4 ps (8 lanes) and +4.8 ps (x16) of setup at SS, and the x16 top's port registers reach +46.3 ps of the 47.2 ps bar at SS.
 - Surviving mutants of the top are listed in the sign-off record (`runs/release.rst`); the look-ahead's survivors of the bench are killed by `make tensor-change-fails`, and the unpacker's by the read path unit bench.
+- The DRC deck runs on a fifth of each top's windows (281 of 1,404 at 8 lanes), as in every top run.
 
 ## Building
 
