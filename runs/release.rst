@@ -79,7 +79,16 @@ The project's own checks ran on the final layouts of both configurations (``make
 
 The test command ``.ci/run`` ran on a clean clone of 292502b with an empty HOME: 21 of 21 steps in 60 minutes, on three cores beside the sign-off runs.
 
-Not run in this session: ``make release`` for either configuration, a second whole run of ``skb_top_x16``, and ``make handoff``.
+The release bars then ran on the 8-lane slice alone (the first half of ``make release``, folder ``skb_slice.release``, 15 min), comparing every recorded figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS skb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` collected the views of both configurations from this build once the record was committed (manifest commit 1eb7c16).
+
+Not run in this session: the release bars on ``skb_top``, ``skb_slice_x16`` and ``skb_top_x16`` (the rest of ``make release`` and ``make release-x16``), and a second whole run of ``skb_top_x16``.
 The DRC deck ran on a fifth of each top's windows (281 of 1,404 at 8 lanes, 286 of 1,430 at x16), as in every top run.
 
 Release 1.1

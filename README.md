@@ -21,7 +21,7 @@ Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, R
 All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
 The sign-off command ran once as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`).
 Laid out again at 292502b, the slices give the same DEF byte for byte as their first sign-off runs; their GDS was streamed again (only date records changed), and both slices' whole runs were repeated on the final files (`runs/release.rst`).
-Release 1.2 is not complete: `make release` has not been run for either configuration, and the x16 top has not passed all its checks within one whole run (see Status).
+Release 1.2 is not complete: `make release` has run only on the 8-lane slice, and the x16 top has not passed all its checks within one whole run (see Status).
 
 ## Targets and results, 8 lanes
 
@@ -72,7 +72,7 @@ Release 1.2 is not complete: `make release` has not been run for either configur
 
 - 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches).
 - Derivative: SIGNOFF PASS at `skb_slice_x16`. The whole run of `skb_top_x16` passed 28 checks and failed `levels` alone, because the slice's GDS had been streamed again (date records only) after the slice's run; the slice's whole run was repeated on that file and passed, and `levels` then passed in a run of its own. Every check of the x16 top has passed on these files, but not within one whole run: a second whole run (77 minutes) did not fit into the session. Its own checks pass.
-- `make release` was not run for either configuration. Each top's whole run takes 60 to 77 minutes, and the record runs, three flow faults found on this build (review rows C14, C15 and the GDS via names) and the repeated slice runs used the session. Release 1.2 is therefore not complete.
+- `make release` was run only in part: the release bars passed on the 8-lane slice (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18 within its bars); the 8-lane top and both derivative levels have not had their release runs. Each top's whole run takes 60 to 77 minutes, and the record runs, three flow faults found on this build (review rows C14, C15 and the GDS via names) and the repeated slice runs used the session. Release 1.2 is therefore not complete.
 - `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`).
 - The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
