@@ -192,6 +192,7 @@ address         name     access  fields
 The consumer layer of a tag is taken from ``TCFG`` when the encoder's first beat of the tensor is taken, and its scale and shift when the decoder's first beat is.
 A later write changes only the next use.
 A prefetch is due for a ``SPILLED`` tag when (consumer layer - ``LAYER`` current layer) mod 256 is at most the prefetch distance.
+Release 1.2 departs from this rule: its search takes only consumer layers at or above the current layer, so a tag whose window wraps past layer 255 is not prefetched, and its decoder read waits for a demand refetch.
 
 State codes in ``TSTAT``: 0 ``FREE``, 1 ``WRITING``, 2 ``RESIDENT``, 3 ``SPILLING``, 4 ``SPILLED``, 5 ``REFETCHING``, 6 ``READING``.
 

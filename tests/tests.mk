@@ -120,10 +120,17 @@ scan-shift-fails: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SIM_CELLS)/cells.
 
 # RESUME AFTER A HEAD SPILL
 # A copy of the RTL that frees a spilled segment one cycle early must fail
-# the unit bench's check of the 10 cycles to enc_ready.
+# the unit bench's check of the 10 cycles to enc_ready, in the cases with a
+# decoder read running too.
 .PHONY: head-spill-fails
 head-spill-fails:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh fails
+
+# Every wait judged against 10 cycles, the listed miss included: fails until
+# the first write into a new segment can no longer lose its bank to a read
+.PHONY: head-spill-strict
+head-spill-strict:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh strict
 
 # TENSOR CHANGE
 # Copies of the RTL whose look-ahead never starts, or whose search takes a

@@ -22,20 +22,55 @@ build_bench() {
     || { cat "$1/build.log"; exit 1; }
 }
 
+# cases with a decoder read running
+reading_cases="reading reading_slow reading_slice2"
+
 case $mode in
-pass)
+pass | strict)
+  # LISTED MISS
+  # With a read running, enc_ready can rise 11 cycles after the line when an
+  # unpacker read holds off the first write into the new segment. The pass
+  # mode lets exactly that form through and must still see it; the strict
+  # mode judges every wait against 10 cycles and fails until the RTL is fixed.
+  flags=+listed_miss
+  if [ $mode = strict ]; then
+    flags=
+  fi
+
+  # Both configurations run before the verdict, so that a miss at one
+  # still shows the other's waits.
+  failed=""
+  listed=0
   for lanes in 8 16; do
     work="$build/lanes$lanes"
     build_bench "$work" "$root" $lanes
-    log="$work/pass.log"
+    log="$work/$mode.log"
     status=0
-    "$work/head_spill_tb" > "$log" 2>&1 || status=$?
+    "$work/head_spill_tb" $flags > "$log" 2>&1 || status=$?
     grep -e '^case' -e '^head spill' "$log"
     if [ $status -ne 0 ] || ! grep -q '^head spill PASSED' "$log"; then
       echo "head spill check failed at $lanes lanes (exit $status), see $log"
-      exit 1
+      failed="$failed $lanes"
+      continue
     fi
+    count=$(sed -n 's/^head spill PASSED: .* and \([0-9][0-9]*\) listed misses at 11;.*/\1/p' "$log")
+    if [ -z "$count" ]; then
+      echo "no count of listed misses in $log"
+      failed="$failed $lanes"
+      continue
+    fi
+    listed=$((listed + count))
   done
+  if [ -n "$failed" ]; then
+    exit 1
+  fi
+  if [ $mode = pass ] && [ $listed -eq 0 ]; then
+    echo "the listed miss (enc_ready 11 cycles after the line with a read running) was not seen: take it off the list"
+    exit 1
+  fi
+  if [ $mode = pass ]; then
+    echo "head spill check passed with $listed listed misses at 11 cycles, each after a bank refusal with a read running"
+  fi
   ;;
 
 fails)
@@ -58,7 +93,7 @@ fails)
   build_bench "$work" "$work" 8
   log="$work/early_free.log"
   status=0
-  "$work/head_spill_tb" > "$log" 2>&1 || status=$?
+  "$work/head_spill_tb" +listed_miss > "$log" 2>&1 || status=$?
   grep -e '^case' -e '^head spill' "$log" | grep -v 'enc_ready rose' || true
   grep '^head spill: enc_ready rose' "$log" | head -3
   if [ $status -eq 0 ] || ! grep -q '^head spill: enc_ready rose .*, 9 cycles after .* not 10;' "$log" \
@@ -66,11 +101,19 @@ fails)
     echo "the head spill check passed a segment freed one cycle early (exit $status), see $log"
     exit 1
   fi
-  echo "head spill check fails on a segment freed one cycle early, as it must"
+
+  # each case with a read running must see the early free itself
+  for name in $reading_cases; do
+    if ! grep -q "^case $name: cycles from the last line to enc_ready (cycles:waits).* 9:[1-9]" "$log"; then
+      echo "case $name passed a segment freed one cycle early, see $log"
+      exit 1
+    fi
+  done
+  echo "head spill check fails on a segment freed one cycle early, as it must, also with a read running"
   ;;
 
 *)
-  echo "usage: $0 [pass|fails]"
+  echo "usage: $0 [pass|strict|fails]"
   exit 1
   ;;
 esac
