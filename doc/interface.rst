@@ -91,6 +91,7 @@ When it is high the block takes the beat offered in that cycle.
 It is low during ``rst_n`` and while any slice's ingress FIFO lacks room, and while the store is making room by a spill.
 The four slices behave alike, so a stall caused by any one of them gives the same ``enc_ready`` sequence.
 When the writer waits for the segment that a head spill frees, ``enc_ready`` rises again exactly 10 cycles after the ``SPILL_LINE`` flit that carries the last line of that segment, provided that the DMA returns each credit in the cycle in which it takes the flit.
+Release 1.2 departs from this while a decoder read runs: where an unpacker read of the same bank holds off the slice's first write into the new segment, ``enc_ready`` rises 11 cycles after that flit.
 
 Decoder and sum streams
 -----------------------

@@ -84,7 +84,7 @@ Open items and known weaknesses:
 - The top keeps several thousand hold cells, most on input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`).
 - The top's IR check counts each slice's current at the centre of its supply pins (`runs/top_ir.rst`).
 - Missed: the interface's 10 cycles from a head spill's last line to `enc_ready`. With a decoder read running, `enc_ready` can rise 11 cycles after the line, at 8 and at 16 lanes, when an unpacker read of the same bank holds off the slice's first write into the new segment for a cycle: 6 of 261 judged waits in `tests/unit/run_head_spill.sh` (4 of 133 at 8 lanes, 2 of 128 at 16), each after one bank refusal. The bench tells inside the top whether a wait ended on a segment freed by the spill or by the read, and judges every wait for the spill's segments. Its normal run lets exactly this form through as a listed miss (`signoff/pending`) and fails if the miss is no longer seen; `make head-spill-strict` judges every wait against 10 cycles and fails. The RTL is unchanged in release 1.2, because a fix in the slice's bank arbitration or space flag needs both configurations laid out and signed off again.
-- The prefetch search accepts only layers at or above `LAYER` current and within the distance, while `doc/interface.rst` states the window modulo 256.
+- The prefetch search accepts only layers at or above `LAYER` current and within the distance, while the interface states the window modulo 256 (`doc/interface.rst` notes the departure).
 - Flat timing leaves little margin: +4.4 ps (8 lanes) and +4.8 ps (x16) of setup at SS, and the x16 top's port registers reach +46.3 ps of the 47.2 ps bar at SS.
 - Surviving mutants of the top are listed in the sign-off record (`runs/release.rst`); the look-ahead's survivors of the bench are killed by `make tensor-change-fails`, and the unpacker's by the read path unit bench.
 - The DRC deck runs on a fifth of each top's windows (281 of 1,404 at 8 lanes), as in every top run.
