@@ -62,7 +62,7 @@ skb_top_x16,hold_slack_ns,0.007123
 skb_top_x16,lanes,16
 skb_top_x16,max_delays_ns,5.943
 skb_top_x16,period_ns,0.943
-skb_top_x16,power_mw,28.8379
+skb_top_x16,power_mw,280.611
 skb_top_x16,setup_slack_ns,0.006803
 skb_top_x16,sum_rate,0.994175
 skb_top_x16,synth_cells,34767
