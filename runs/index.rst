@@ -433,7 +433,7 @@ A dash means that the stage does not give the figure.
      - ``release.rst``
    * - top-x16-route-2
      - skb_top_x16
-     - flow of 292502b: decoder port buffers held (C14), column buffers taken out only above half the column (C15), via cell renamed in the GDS; whole sign-off
+     - flow of 292502b: decoder port buffers held (C14), column buffers taken out only above half the column (C15), via cell renamed in the GDS; whole sign-off SIGNOFF PASS on the final files (second whole run)
      - +6.8 (sign-off)
      - 0
      - +7.1 (sign-off)

@@ -1,8 +1,8 @@
 Clean builds and releases
 =========================
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds the full-rate derivative and changes the RTL of both configurations (the top's tensor change with a look-ahead, review row X1, and the unpacker's start-up, row X2).
 Its figures come from one build folder, laid out from scratch on a new machine, of the flow at commit 292502b with the RTL of c395210 (no RTL has changed since).
@@ -35,14 +35,14 @@ Sign-off runs, in the order they ran:
    PASS  mutants      2 of 2 items passed, 1229 s        100% caught, control draw 90%
    PASS  ir           2 of 2 items passed, 1255 s        0.24%
 
-   skb_top_x16 (top-x16-route-2), 77 min:
+   skb_top_x16 (top-x16-route-2), first whole run, 77 min:
    SIGNOFF FAIL skb_top_x16 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  levels       0 of 1 items passed, 0 s
            fail skb_slice: no run of its own has judged this GDS; see 'signoff help levels'
    PASS  bench        16 of 16 items passed, 386 s       sum_rate 0.994 (1,024 sums in 1,030 cycles), lanes 16
    PASS  gatesim      24 of 24 items passed, 769 s
    PASS  slack        36 of 36 items passed, 793 s       setup +6.8 ps at SS, hold +7.1 ps at FF
-   PASS  ir           2 of 2 items passed, 1208 s        1.06%
+   PASS  ir           2 of 2 items passed, 1208 s        1.06% (the top's currents alone, see below)
    PASS  mutants      2 of 2 items passed, 1565 s        28 of 30 caught; control draw 75%
    PASS  clocks       16 of 16 items passed, 4595 s
 
@@ -64,9 +64,9 @@ The slice's whole run was repeated on that file (16 min, same figures), and ``--
    SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    PASS  levels       1 of 1 items passed, 19 s
 
-So every check of ``skb_top_x16`` has passed on these files, but not in one whole run: that would take another 77 minutes, which this session did not have.
+So every check of ``skb_top_x16`` had passed on these files, but not in one whole run; the second whole run below passed.
 
-Earlier in this session, the 8-lane top laid out with the flow of 20032e7 passed ``electrical`` (with ``port_buffers``) and ``slack`` in a ``--only`` run (setup +10.6 ps, hold +7.0 ps); a whole run of it was stopped once the tree stage's fix (C15) changed that layout.
+Before that, the 8-lane top laid out with the flow of 20032e7 passed ``electrical`` (with ``port_buffers``) and ``slack`` in a ``--only`` run (setup +10.6 ps, hold +7.0 ps); a whole run of it was stopped once the tree stage's fix (C15) changed that layout.
 Its every finished check had passed (23 of them, up to ``drc``).
 
 The project's own checks ran on the final layouts of both configurations (``make own-checks`` on ``top-route-10``, ``make own-checks-x16`` on ``top-x16-route-2`` before its GDS was streamed again):
@@ -88,7 +88,56 @@ The release bars then ran on the 8-lane slice alone (the first half of ``make re
 
 ``make handoff`` collected the views of both configurations from this build once the record was committed (manifest commit 1eb7c16).
 
-Not run in this session: the release bars on ``skb_top``, ``skb_slice_x16`` and ``skb_top_x16`` (the rest of ``make release`` and ``make release-x16``), and a second whole run of ``skb_top_x16``.
+Release runs and the x16 top's second whole run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build was left as it stood: ``make slice-gds slice-views top-gds`` and its x16 twin found every stage up to date, and no GDS was streamed again.
+``make release-x16`` ran next. The slice's release bars passed, and the top's failed on one recorded figure:
+
+.. code-block:: text
+
+   SIGNOFF PASS skb_slice_x16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       18 of 18 items passed, 0 s
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 280.61, recorded as 28.838 (within 0.577)
+   SIGNOFF FAIL skb_top_x16 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The recorded power was wrong, not the run.
+The record came from the first whole run, whose ``levels`` check found no run of the slice on that GDS, and the power check then counted the top alone (28.8 mW).
+With the slice's run in place, each slice counts with its own run's 62.9 mW (note ``each skb_slice counts with the 62.94 mW of its own run``), and the block draws 280.6 mW.
+The same cause put the top's static IR drop at 1.06% in the first run; with the slices' currents it is 1.55% (VDD) and 1.47% (VSS), within the 2% of the top's share.
+Every other recorded figure matched.
+
+A second whole run of the x16 top with ``--record`` (86 min) then passed and renewed its rows of ``runs/signoff.csv`` (only ``power_mw`` changed):
+
+.. code-block:: text
+
+   SIGNOFF PASS skb_top_x16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16 items passed             sum_rate 0.994 (1,024 sums in 1,030 cycles), lanes 16
+   PASS  slack        36 of 36 items passed, 676 s      setup +6.8 ps at SS, hold +7.1 ps at FF
+   PASS  power        4 of 4 items passed, 667 s        280.6 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 977 s        1.5524 % (at most 2), 10.9 mV at g_slice[2].u_slice
+   PASS  mutants      2 of 2 items passed, 1555 s       28 of 30 caught; control draw 15 of 20
+   PASS  clocks       16 of 16 items passed, 5153 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+The 8-lane top's release bars (the second command of ``make release``, folder ``skb_top.release``, 70 min) passed on the same build; the slice's, the first command, had passed before on the same files:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS skb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The x16 top's release bars against the renewed record were started on the same build and had not finished when these lines were written.
+
+``make handoff`` collected the views of both configurations again from the unchanged build (manifest commit 78a727c, 56 files).
+
+After the sign-off runs, the head-spill unit bench gained three cases with a decoder read running (commit f2fccb7); the RTL and the layouts are unchanged.
+It tells inside the top whether a wait ended on a segment freed by the spill or by the read, and finds 6 of 261 judged waits (4 at 8 lanes, 2 at 16) where ``enc_ready`` rises 11 cycles after the last ``SPILL_LINE`` instead of the interface's 10.
+In each, an unpacker read of the same bank held off the slice's first write into the new segment for one cycle.
+The bench's normal run lets exactly this form through as a listed miss (``signoff/pending``) and ``make head-spill-strict`` fails on it; the copy of the RTL that frees a segment one cycle early fails every new case.
+
 The DRC deck ran on a fifth of each top's windows (281 of 1,404 at 8 lanes, 286 of 1,430 at x16), as in every top run.
 
 Release 1.1

@@ -11,7 +11,7 @@ The routed 8-lane top with its four slices (run `top-route-10`, commit 292502b).
 The die is 535.68 x 250.56 um, or 134,220 um2.
 The full-rate derivative's routed top is `runs/pictures/skb_top_routed_x16.png` (run `top-x16-route-2`).
 
-## Release 1.2, in progress
+## Release 1.2
 
 The block is built in two configurations from one RTL.
 The 8-lane block (`skb_slice`, `skb_top`, no define) gives one 64-byte sum every two cycles, as the size requirement allows.
@@ -19,9 +19,8 @@ The full-rate derivative (`skb_slice_x16`, `skb_top_x16`, define `SKB_LANES=16`,
 Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, Residency, Tensor change) and the unpacker's start-up fix (review rows X1 and X2).
 
 All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
-The sign-off command ran once as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`).
-Laid out again at 292502b, the slices give the same DEF byte for byte as their first sign-off runs; their GDS was streamed again (only date records changed), and both slices' whole runs were repeated on the final files (`runs/release.rst`).
-Release 1.2 is not complete: `make release` has run only on the 8-lane slice, and the x16 top has not passed all its checks within one whole run (see Status).
+The sign-off command ran as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; each level's last whole run gave SIGNOFF PASS on the final files. The release bars (`make release`, `make release-x16`) then ran on the same build against that record, and the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`). `runs/release.rst` lists the runs in order.
+Release 1.2 is not yet complete: the release bars of the x16 top have not passed (see Status).
 
 ## Targets and results, 8 lanes
 
@@ -41,6 +40,7 @@ Release 1.2 is not complete: `make release` has run only on the 8-lane slice, an
 | outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-10`, `slice-route-7` |
 | channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 (83 floorplan checks pass) | `make check-floorplan-routed`, `top-route-10` |
 | static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.52% | `slice-route-7`, `top-route-10` |
+| power at TT, workload | no target; an estimate, with 3.5 mW a 256x64 SRAM and 1 mW a top SRAM | slice 61.0 mW; block 272.0 mW with each slice counted by its own run | `slice-route-7`, `top-route-10` |
 | bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.5% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-route-7`, `top-route-10` |
 | gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-7`, `top-route-10` |
 | banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.7% and 2.9% of the slice (synthesized, routed), 4.7% and 9.2% of the top | `scripts/check_cells.py` |
@@ -51,7 +51,7 @@ Release 1.2 is not complete: `make release` has run only on the 8-lane slice, an
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-3`, 292502b |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in its whole run on one check, `levels`: the slice's GDS had been streamed again (its date records only) after the slice's run; 28 checks pass. The slice's whole run was then repeated on that file (SIGNOFF PASS), and `levels` passes in a run of its own (`--only levels`) | `top-x16-route-2`, 292502b |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in a whole run on the final files | `top-x16-route-2`, 292502b |
 | sum rate | `sum_beats / window_cycles` at least 0.99 | 0.994 (1,024 sums in 1,030 cycles); the goals `sum_rate` and `lanes` pass | sign-off bench, `top-x16-route-2` |
 | lanes | 16 | 16 | sign-off bench |
 | tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 292502b |
@@ -62,7 +62,8 @@ Release 1.2 is not complete: `make release` has run only on the 8-lane slice, an
 | slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51.5% | `slice-x16-route-3` |
 | top outline | about 548 x 251 um, channels at most 12 um, about 2:1 | 549.288 x 250.56 um, 10.152 um channels, 2.19 (83 floorplan checks pass) | `top-x16-route-2` |
 | cells | estimates as the base | slice 32,425 synthesized, 38,314 placed; top 34,767 synthesized, 55,521 placed | `slice-x16-route-3`, `top-x16-route-2` |
-| static IR drop | at most 3% a rail | slice 0.24% fed at the x16 top's M8 crossings (836 and 880 points, matching the routed top); top 1.06% | `slice-x16-route-3`, `top-x16-route-2` |
+| static IR drop | at most 3% a rail | slice 0.24% fed at the x16 top's M8 crossings (836 and 880 points, matching the routed top); top 1.55% (VDD) and 1.47% (VSS), each slice counted with its own run's 62.9 mW | `slice-x16-route-3`, `top-x16-route-2` |
+| power at TT, workload | no target; an estimate, as the base | slice 62.9 mW; block 280.6 mW with each slice counted by its own run | `slice-x16-route-3`, `top-x16-route-2` |
 | bench coverage, mutants | as the base | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.2% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-x16-route-3`, `top-x16-route-2` |
 | gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-x16-route-3`, `top-x16-route-2` |
 | banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.5% and 2.6% of the slice, 4.8% and 9.3% of the top | `scripts/check_cells.py` |
@@ -70,11 +71,11 @@ Release 1.2 is not complete: `make release` has run only on the 8-lane slice, an
 
 ## Status
 
-- 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches).
-- Derivative: SIGNOFF PASS at `skb_slice_x16`. The whole run of `skb_top_x16` passed 28 checks and failed `levels` alone, because the slice's GDS had been streamed again (date records only) after the slice's run; the slice's whole run was repeated on that file and passed, and `levels` then passed in a run of its own. Every check of the x16 top has passed on these files, but not within one whole run: a second whole run (77 minutes) did not fit into the session. Its own checks pass.
-- `make release` was run only in part: the release bars passed on the 8-lane slice (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18 within its bars); the 8-lane top and both derivative levels have not had their release runs. Each top's whole run takes 60 to 77 minutes, and the record runs, three flow faults found on this build (review rows C14, C15 and the GDS via names) and the repeated slice runs used the session. Release 1.2 is therefore not complete.
-- `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`).
-- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
+- 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches with one listed miss, below).
+- Derivative: SIGNOFF PASS at `skb_slice_x16` and at `skb_top_x16`, each in one whole run on the final files. The x16 top's first whole run had failed `levels` alone (the slice's GDS had been streamed again after the slice's run); its second passed all 29 checks. Its own checks pass.
+- `make release` passed at both 8-lane levels (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18; `SIGNOFF PASS skb_top: 30 passed`, record 20 of 20), each command in a run of its own on this build. `make release-x16` passed at the slice (28 passed, record 18 of 18); the x16 top's release run failed `record` alone, on a power figure recorded by the first whole run without the slices' power, and its repeat against the renewed record has not finished.
+- `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`; manifest commit 78a727c).
+- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. The head-spill bench's new cases have not yet been through a clean clone's `.ci/run`; `tests/unit/run_head_spill.sh` and its `fails` mode were run on the checkout. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
 Open items and known weaknesses:
