@@ -75,7 +75,7 @@ Release 1.2 is not yet complete: the release bars of the x16 top have not passed
 - Derivative: SIGNOFF PASS at `skb_slice_x16` and at `skb_top_x16`, each in one whole run on the final files. The x16 top's first whole run had failed `levels` alone (the slice's GDS had been streamed again after the slice's run); its second passed all 29 checks. Its own checks pass.
 - `make release` passed at both 8-lane levels (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18; `SIGNOFF PASS skb_top: 30 passed`, record 20 of 20), each command in a run of its own on this build. `make release-x16` passed at the slice (28 passed, record 18 of 18); the x16 top's release run failed `record` alone, on a power figure recorded by the first whole run without the slices' power, and its repeat against the renewed record has not finished.
 - `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`; manifest commit 78a727c).
-- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. The head-spill bench's new cases have not yet been through a clean clone's `.ci/run`; `tests/unit/run_head_spill.sh` and its `fails` mode were run on the checkout. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes.
+- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes. The head-spill bench's new cases ran in `make ci-unit head-spill-fails` on a clean clone of 78a727c with an empty HOME (both pass, with the listed miss), not yet within a whole `.ci/run`.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
 Open items and known weaknesses:
