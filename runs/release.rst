@@ -129,7 +129,13 @@ The 8-lane top's release bars (the second command of ``make release``, folder ``
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS skb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The x16 top's release bars against the renewed record were started on the same build and had not finished when these lines were written.
+The x16 top's release bars (the second command of ``make release-x16``, folder ``skb_top.release``, 78 min) then passed against the renewed record:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 4616 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS skb_top_x16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` collected the views of both configurations again from the unchanged build (manifest commit 78a727c, 56 files).
 

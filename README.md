@@ -20,7 +20,7 @@ Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, R
 
 All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
 The sign-off command ran as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; each level's last whole run gave SIGNOFF PASS on the final files. The release bars (`make release`, `make release-x16`) then ran on the same build against that record, and the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`). `runs/release.rst` lists the runs in order.
-Release 1.2 is not yet complete: the release bars of the x16 top have not passed (see Status).
+Release 1.2 is complete at commit 292502b's layouts: all four levels give SIGNOFF PASS in a whole run and pass their release bars, with one listed miss of a unit bench (Status).
 
 ## Targets and results, 8 lanes
 
@@ -73,7 +73,7 @@ Release 1.2 is not yet complete: the release bars of the x16 top have not passed
 
 - 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches with one listed miss, below).
 - Derivative: SIGNOFF PASS at `skb_slice_x16` and at `skb_top_x16`, each in one whole run on the final files. The x16 top's first whole run had failed `levels` alone (the slice's GDS had been streamed again after the slice's run); its second passed all 29 checks. Its own checks pass.
-- `make release` passed at both 8-lane levels (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18; `SIGNOFF PASS skb_top: 30 passed`, record 20 of 20), each command in a run of its own on this build. `make release-x16` passed at the slice (28 passed, record 18 of 18); the x16 top's release run failed `record` alone, on a power figure recorded by the first whole run without the slices' power, and its repeat against the renewed record has not finished.
+- `make release` passed at both 8-lane levels (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18; `SIGNOFF PASS skb_top: 30 passed`, record 20 of 20), each command in a run of its own on this build. `make release-x16` passed at the slice (28 passed, record 18 of 18); the x16 top's first release run failed `record` alone, on a power figure recorded by the first whole run without the slices' power, and its repeat against the renewed record passed (`SIGNOFF PASS skb_top_x16: 30 passed`, record 21 of 21).
 - `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`; manifest commit 78a727c).
 - The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes. The head-spill bench's new cases ran in `make ci-unit head-spill-fails` on a clean clone of 78a727c with an empty HOME (both pass, with the listed miss), not yet within a whole `.ci/run`.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
