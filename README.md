@@ -20,7 +20,7 @@ Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, R
 
 All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
 The sign-off command ran as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; each level's last whole run gave SIGNOFF PASS on the final files. The release bars (`make release`, `make release-x16`) then ran on the same build against that record, and the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`). `runs/release.rst` lists the runs in order.
-Release 1.2 is complete at commit 292502b's layouts: all four levels give SIGNOFF PASS in a whole run and pass their release bars, with one listed miss of a unit bench (Status).
+Release 1.2 is complete, with its figures from the layouts of 292502b: all four levels give SIGNOFF PASS in a whole run and pass their release bars, with one listed miss of a unit bench (Status).
 
 ## Targets and results, 8 lanes
 
