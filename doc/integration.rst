@@ -41,6 +41,8 @@ port           domain    functional    scan shift  notes
 =============  ========  ============  ==========  =========================================
 
 Each reset may be asserted alone, at any time, and the other domain goes on.
+``rst_n`` must stay low across at least four rising edges of ``clk``, and ``reg_rst_n`` across at least four rising edges of ``reg_clk``.
+At power-up, ``rst_n`` is released only after ``reg_rst_n`` has been low across at least four rising edges of ``reg_clk``.
 
 - ``rst_n`` alone resets the whole core domain: every register of the map, every tensor (all become ``FREE``), the DMA link and the slices.
   While it is in effect, ``enc_ready``, ``dec_ready``, ``sum_valid``, ``dma_tx_valid``, ``dma_link_up`` and ``dma_rx_credit`` are low, and a register request waits unacknowledged until it ends.

@@ -5,6 +5,7 @@ The skip buffer (``skb_top``) has one core clock ``clk`` and one register clock 
 Every port below belongs to ``clk`` unless the table says otherwise.
 Inputs are sampled and outputs change on the rising edge.
 A transfer on a valid/ready interface happens in each cycle in which both are high.
+A source holds an offered beat, with its data, tag and last, until it is taken.
 
 Top-level ports
 ---------------
@@ -104,8 +105,10 @@ The sums leave in the order of the decoder beats.
 
 ``dec_ready`` is a register.
 The first decoder beat of a tensor waits until the read of the previous tensor has ended, and while its tag is ``WRITING``, ``SPILLING``, ``REFETCHING`` (a prefetch) or ``READING``, or ``SPILLED`` while another tag's refetch is running.
+``dec_ready`` is also low while any slice's decoder FIFO lacks room.
 A first beat for a ``SPILLED`` tag starts its refetch, and the sums follow as the lines arrive.
 If the tag is free, the beats are taken, their sums use a skip value of 0, and ``ERR.free_tag`` is set.
+``ERR.beats`` is not set then, and the tag stays ``FREE``.
 If the decoder's beat count differs from the stored one, ``ERR.beats`` is set.
 Extra beats then use a skip value of 0, and a tensor that ends early is freed at its ``dec_last``.
 
@@ -142,6 +145,8 @@ kind    name             meaning
 2       ``WRITE_DONE``   every line and the header of ``tag`` are in memory
 3       (reserved)       dropped, ``ERR.dma`` set
 ======  ===============  ================================================================
+
+The slice and line of ``HDR_DATA`` and ``WRITE_DONE``, and the data of ``WRITE_DONE``, are ignored.
 
 The header holds the line count of each slice: bits [14k+13:14k] for slice k, k = 0 to 3.
 Other bits are zero.
@@ -182,13 +187,15 @@ address         name     access  fields
 ==============  =======  ======  ==================================================================
 0x000           ID       RO      32'h534B_4201
 0x004           LAYER    RW      [7:0] current layer, [15:8] prefetch distance; reset 0
-0x008           STATUS   RO      [0] link up, [1] spill active, [2] refetch active, [3] writing, [4] reading
+0x008           STATUS   RO      [0] link up, [1] spill active (a victim, a head segment or the rest of a head-spilled tensor is being spilled), [2] refetch active, [3] writing, [4] reading
 0x00C           ERR      RW1C    [0] free_tag, [1] beats, [2] dma; reset 0
 0x010           FREE     RO      [8k+6:8k] free segments of slice k (0 to 64)
 0x014           PARAM    RO      [4:0] ``LANES`` of the slices (8 or 16)
 0x100 + 4t      TCFG t   RW      [7:0] producer layer, [15:8] consumer layer, [23:16] scale, [27:24] shift; reset 0
-0x200 + 4t      TSTAT t  RO      [2:0] state, [29:16] beat count
+0x200 + 4t      TSTAT t  RO      [2:0] state, [29:16] beat count, 0 while ``FREE`` or ``WRITING``
 ==============  =======  ======  ==================================================================
+
+Bits outside the listed fields read as zero, and writes to them are ignored.
 
 The consumer layer of a tag is taken from ``TCFG`` when the encoder's first beat of the tensor is taken, and its scale and shift when the decoder's first beat is.
 A later write changes only the next use.
@@ -207,10 +214,13 @@ A request pending when it ends is then performed.
 Every tensor is ``FREE`` afterwards; data spilled to the DMA before the reset is not used again.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` domain: the acknowledge synchronizer and the read data holding register.
-While it is asserted, ``reg_ack`` is low.
+It passes a two-stage synchronizer too, so its effects start within three ``reg_clk`` cycles of its falling edge and end within three of its rising edge.
+From then on, while it is asserted, ``reg_ack`` is low.
 The register contents in the ``clk`` domain are kept.
 An access in flight when it is asserted may or may not take effect; the host must repeat it.
 The first request after ``reg_rst_n`` ends is served normally.
+
+``rst_n`` must stay low across at least four rising edges of ``clk``, and ``reg_rst_n`` across at least four rising edges of ``reg_clk``.
 
 Weight broadcast
 ----------------

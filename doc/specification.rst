@@ -111,7 +111,7 @@ A claim of the look-ahead tag waits while the context is complete, which lasts a
 There is also no look-ahead while an older tensor waits for its last beat, so at most two tags are ``READING``.
 
 When a first decoder beat is offered with the look-ahead tag and the context is complete, the open is decided at the pins in that cycle.
-``dec_ready`` rises in the next cycle, so the change costs one cycle at the port.
+``dec_ready`` rises in the next cycle if every slice's decoder FIFO has room, so the change costs one cycle at the port.
 Scale and shift are those of the tag's ``TCFG`` in the cycle in which the beat is offered.
 At the same edge each slice with room for a segment gets its head segment, and in the next cycle the tag becomes ``READING`` at the table port, which gives this write the highest priority.
 A slice without room gets its head later from the chain walk.
@@ -120,7 +120,8 @@ The decoder's tensors end in order, so the next closing is counted to the older 
 
 Any other first beat takes the lookup path.
 The port reads the tag's state two cycles after the beat is offered, the reader then reads the descriptor and the heads one a cycle, and ``dec_ready`` rises seven cycles after the beat was offered.
-A ``FREE`` tag is answered from the port alone, and a ``SPILLED`` tag starts its demand refetch as before.
+A ``FREE`` tag is answered from the port alone, and ``dec_ready`` rises four cycles after the beat was offered.
+A ``SPILLED`` tag starts its demand refetch.
 The look-ahead needs about eight cycles after the reader has handed a tensor's last segments, so shorter tensors, tags read out of consumer-layer order and tags of one layer read in another order than their numbers take the lookup path.
 ``rst_n`` clears the context, the search and both places for ``READING`` tags.
 
@@ -143,6 +144,7 @@ The next head is the link in the spilled segment's entry, which the spill reads 
 Only when the spilled segment is the slice's only closed one is the link not read, because the next segment that the slice closes becomes the head.
 The freed segment goes back to the writer, so writing resumes in that slice a fixed number of cycles after the segment's last ``SPILL_LINE`` (10 cycles, as the interface gives it under ``enc_ready``).
 At its ``enc_last`` the rest of it is spilled as well, so it ends ``SPILLED`` as a whole and its line 0 is always in the DMA's memory when its decoder layer starts.
+Its tag stays ``WRITING`` until every slice has closed its last segment, and is then ``SPILLING`` until its ``WRITE_DONE``.
 Its refetch then streams during its decoder layer into segments that the decoder frees.
 The throughput goal applies only while a tensor is on chip.
 
@@ -152,14 +154,19 @@ It reserves a line in a granted segment before each ``FETCH_LINE``, so inbound d
 A segment is linked into the chain and, if the tag is being read, handed to the slice once all its lines have been written.
 A demand refetch starts when the decoder asks for a ``SPILLED`` tag.
 It may evict any ``RESIDENT`` tag, the search's victim, and otherwise waits for segments that the decoder or a spill frees.
+With no free segment and no ``RESIDENT`` tag, for example while a tensor larger than the store is written, its only segments come from the writer's head spills.
+It then waits while the encoder pauses, and an encoder that waits for the decoder's sums waits for ever.
 A prefetch starts when no refetch is running, for the ``SPILLED`` tag with the smallest consumer layer within the prefetch distance of the current layer (``LAYER`` register).
 A prefetch never evicts and never waits.
 After ``HDR_DATA`` it goes on only if every slice has the free segments for its whole part, plus two for the writer while a tensor is being written.
-It then reserves them at once, and otherwise the tag stays ``SPILLED`` and the prefetch is not tried again until a segment is freed.
+It then reserves them at once.
+Otherwise the tag stays ``SPILLED``, and no prefetch of any tag starts until a slice's read or a spill frees a segment.
 So a demand refetch never waits behind a prefetch for longer than the prefetch's own transfer.
 
 Priorities for free segments, highest first: a demand refetch, the writer, a prefetch.
 A grant that a slice holds past the end of its tensor holds no data, so the ``FREE`` register counts it as free.
+Segments that a running prefetch has reserved also count as free in ``FREE`` until it takes each one.
+The prefetch counts the free segments without the grants that the writer holds, including those that ``FREE`` counts as free.
 
 Messages.
 An inbound ``LINE_DATA`` is taken only when its tag, slice and line equal those of the oldest outstanding ``FETCH_LINE``.
@@ -278,10 +285,10 @@ After 30 ps of setup uncertainty, 5% OCV, the flop's clock-to-output and setup, 
 - The unpacker's byte offset is a one-cycle recurrence.
   It holds three window lines and, one stage ahead, computes the next offset for every possible current offset of the current and of the next two-line window, so a line advance costs no cycle.
   A further buffer of three lines covers the two-cycle read and the request register, because with two the rate fell to 0.89 of a group a cycle.
-- A tensor change costs about four cycles of sums when tensors are read back to back.
-  The next tag is looked up in the cycle after the last one is released, which follows the decoder's last beat, and its four head segments then reach the slices one cycle apart.
-  The slowest slice sets the pace, because the four slices give their sums together.
-  The workload run of the testbench (``test=workload``) gives 1,024 sums in 2,059 cycles with 8 lanes, against 2,048 at the full rate.
+- The sum rate is measured by the workload run of the testbench (``test=workload``).
+  It reads four ``RESIDENT`` tensors of 256 beats back to back in consumer-layer order, and counts the rate from the first sum to the last.
+  Each next tensor is opened from the look-ahead, so the port waits one cycle at each change and the head segments reach the slices at one edge (Residency, Tensor change).
+  The run gives 1,024 sums in 2,047 cycles at 8 lanes, which is the full rate of one sum every two cycles, and 1,024 sums in 1,030 cycles at 16 lanes.
 - Unpacker reads always win the bank, so read data returns exactly two cycles after the request register.
   Packer writes come next, then refetch writes, then spill reads, which wait for a cycle with no unpacker read.
 - The compressor's offset is a 6-bit add of a length counted one stage earlier.
