@@ -91,14 +91,16 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # REGISTER PORT CROSSINGS
-# The request crosses into clk and the acknowledge back into reg_clk through
-# two-stage synchronizers. Each is bounded to one core cycle, which keeps it
-# well inside the synchronizer's two cycles, and hold does not apply between
-# the unrelated clocks.
+# The request crosses into clk, and the acknowledge and the core's ready back
+# into reg_clk, through two-stage synchronizers. Each is bounded to one core
+# cycle, which keeps it well inside the synchronizer's two cycles, and hold
+# does not apply between the unrelated clocks.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells *u_request_sync.first_stage*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells *u_request_sync.first_stage*]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_cells *u_ack_sync.first_stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells *u_ack_sync.first_stage*]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_cells *u_ready_sync.first_stage*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells *u_ready_sync.first_stage*]
 
 # Address, direction and write data are held in reg_clk registers from the
 # edge that raises the request, and the clk registers load them only under

@@ -213,7 +213,7 @@ From then on, while it is asserted, ``enc_ready``, ``dec_ready``, ``sum_valid``,
 A request pending when it ends is then performed.
 Every tensor is ``FREE`` afterwards; data spilled to the DMA before the reset is not used again.
 
-``reg_rst_n`` alone resets the ``reg_clk`` domain: the acknowledge synchronizer and the read data holding register.
+``reg_rst_n`` alone resets the ``reg_clk`` domain: the acknowledge and ready synchronizers and the read data holding register.
 It passes a two-stage synchronizer too, so its effects start within three ``reg_clk`` cycles of its falling edge and end within three of its rising edge.
 From then on, while it is asserted, ``reg_ack`` is low.
 The register contents in the ``clk`` domain are kept.
@@ -271,7 +271,7 @@ The table gives the outcome of each case that a port can show.
    * - ``ERR`` write of a 1 and a new error of the same bit, same cycle
      - The bit stays set.
    * - register access while ``rst_n`` is in effect
-     - It waits unacknowledged and is performed once the reset has ended. A write reaches the registers after their reset.
+     - It waits unacknowledged and is performed once the reset has ended. A write reaches the registers after their reset. An access whose ``reg_ack`` rises within three ``clk`` cycles plus three ``reg_clk`` cycles of the falling ``rst_n`` may have been performed before the reset took effect, so such a write can be cleared by it.
    * - ``rst_n`` taking effect after ``reg_ack`` has risen and before ``reg_req`` falls
      - ``reg_ack`` falls early. If ``reg_req`` is still high when the reset ends, the access is performed again and acknowledged again.
    * - register access in flight when ``reg_rst_n`` is asserted

@@ -99,6 +99,11 @@ from = ["u_register_port.core_ack*"]
 reason = "register acknowledge, a level held until the request falls, back into reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ready*"]
+reason = "core ready, low from rst_n until the core has seen the register request low, back into reg_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.held_*"]
 reason = "register command, held in reg_clk registers from the edge that raises the request and loaded into clk only under the synchronized request"

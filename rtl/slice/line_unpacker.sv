@@ -180,14 +180,16 @@ module line_unpacker #(
   end
 
   // A line does not replace a pad during an advance, which keeps the data
-  // selects below on registers.
+  // selects below on registers. The open tensor's lines are dropped as soon
+  // as it is closing, because while the close waits on a stall the window
+  // takes no line and a tensor that ends early could overrun the buffer.
   assign padded = ~close & (window_count != real_lines);
   assign usable = incoming_valid & ~incoming_stale & (~closing | incoming_next);
   assign fill_line = usable & ~hold & (padded ? ~advance_window : (kept != 2'd3));
   assign fill_pad = ~closing & sealed & (kept != 2'd3) & ~fill_line;
   assign fill_own = fill_line & ~incoming_next;
   assign extend = fill_pad | (fill_line & ~padded);
-  assign discard = incoming_valid & incoming_stale;
+  assign discard = incoming_valid & (incoming_stale | (closing & ~incoming_next));
   assign close_padded = close & next_sealed & (close_kept != 2'd0);
   assign fill_data = usable ? incoming : '0;
 
@@ -332,9 +334,14 @@ module line_unpacker #(
     end
   end
 
+  // A next tensor's first line can take the place of a pad in front of a
+  // full window, while extra zero groups keep the open tensor from closing.
+  // Only its offset 0 entry is right then and no pad fill follows, so a
+  // close that keeps exactly one line reloads the table from that line.
   clock_gate u_current_gate (
     .clk         (clk),
-    .enable      ((shift != 2'd0) | (fill_line & ~line_place[1]) | (fill_pad & ~pad_place[1])),
+    .enable      ((shift != 2'd0) | (close & (close_kept == 2'd1)) | (fill_line & ~line_place[1])
+                  | (fill_pad & ~pad_place[1])),
     .test_enable (scan_en),
     .rst_n       (rst_n),
     .gated_clk   (current_clk)

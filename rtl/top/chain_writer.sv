@@ -24,6 +24,7 @@ module chain_writer (
 
   // FREE SEGMENTS
   input  logic [3:0]    alloc_allowed,
+  input  logic [3:0]    alloc_room,          // alloc_allowed but for a refetch's take
   input  logic [23:0]   alloc_id,
   output logic [3:0]    alloc_take,
   output logic [3:0]    short,               // fewer than two grants and none to take
@@ -89,7 +90,9 @@ module chain_writer (
     // Grants go on until the slice closes the tensor's last segment
     assign grant_now = busy && !slice_done[k] && outstanding != 2'd2 && alloc_allowed[k];
     assign alloc_take[k] = grant_now;
-    assign short[k] = busy && !slice_done[k] && outstanding != 2'd2 && !alloc_allowed[k];
+    // A refetch that takes the free segment only delays the grant, so it
+    // raises neither short nor starved.
+    assign short[k] = busy && !slice_done[k] && outstanding != 2'd2 && !alloc_room[k];
     assign starved[k] = short[k] && outstanding == 2'd0;
     assign written_now = entry_grant && entry_address[7:6] == 2'(k);
 

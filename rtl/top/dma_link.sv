@@ -330,15 +330,15 @@ module dma_link (
   logic         head_from_input;
   logic         store_push;
   logic         buffer_push;
-  logic         buffer_full;
   logic         drop_reserved;
   logic         drop_overrun;
+  logic [3:0]   rx_held;
 
+  // A flit sent while the DMA holds no credit is dropped uncredited, even
+  // with room in the buffer, because its entry is still owed to the DMA.
   // A reserved kind is dropped at once and its entry is credited back.
-  // A flit sent without a credit finds no room and is dropped uncredited.
-  assign buffer_full = (store_count == 3'd7) & head_valid;
-  assign drop_reserved = rx_valid & (rx_kind == KIND_RESERVED);
-  assign drop_overrun = rx_valid & ~drop_reserved & buffer_full;
+  assign drop_overrun = rx_valid & (rx_held == 4'd0);
+  assign drop_reserved = rx_valid & ~drop_overrun & (rx_kind == KIND_RESERVED);
   assign buffer_push = rx_valid & ~drop_reserved & ~drop_overrun;
 
   assign incoming = {rx_kind, rx_tag, rx_slice, rx_line, rx_data};
@@ -424,6 +424,15 @@ module dma_link (
         rx_owed <= rx_owed - {3'd0, credit_out} + {3'd0, rx_flit_pop} + {3'd0, drop_reserved};
       end
       dma_rx_credit <= credit_out;
+    end
+  end
+
+  // Credits that the DMA holds, granted minus flits received
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_held <= '0;
+    end else begin
+      rx_held <= rx_held + {3'd0, dma_rx_credit} - {3'd0, rx_valid & ~drop_overrun};
     end
   end
 

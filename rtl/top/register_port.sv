@@ -59,9 +59,35 @@ module register_port #(
     .sync_rst_n  (reg_reset_n)
   );
 
+  // CORE READY
+  // The core is not ready from rst_n until it has seen the request low, so
+  // it never repeats an access under a request that reg_clk still holds.
+  logic core_ready;
+  logic ready_synced;
+  logic ready_seen;
+
+  sync_cell #(.WIDTH(1)) u_ready_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_reset_n),
+    .data_in  (core_ready),
+    .data_out (ready_synced)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ready_synced;
+    end
+  end
+
   // REQUEST TOWARDS CORE
   // A request is passed on only once the previous acknowledge has fallen,
   // so a stale acknowledge left over from a reg_clk reset is never taken.
+  // While the core is not ready the request is withdrawn, and it is raised
+  // again after ready has been seen for two cycles. The extra cycle lets
+  // an acknowledge that the core raised just before the withdrawal reach
+  // ack_synced first, so that it blocks the new request.
   logic        request;
   logic        new_request;
   logic        ack_synced;
@@ -70,7 +96,7 @@ module register_port #(
   logic [9:0]  held_address;
   logic [31:0] held_data;
 
-  assign new_request = ~request & reg_req & ~ack_synced;
+  assign new_request = ~request & reg_req & ~ack_synced & ready_synced & ready_seen;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
@@ -78,7 +104,7 @@ module register_port #(
     end else if (!request) begin
       request <= new_request;
     end else begin
-      request <= reg_req;
+      request <= reg_req & ready_synced;
     end
   end
 
@@ -103,16 +129,19 @@ module register_port #(
     .data_out (ack_synced)
   );
 
-  // The read data is held from the cycle before reg_ack rises.
+  // The read data is held from the cycle before reg_ack rises, and reg_ack
+  // rises only while reg_req is high. reg_ack also needs the synchronized
+  // acknowledge of its own cycle, so that an acknowledge which rst_n has
+  // cleared in the core is not shown a cycle later.
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       ack_seen <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      ack_seen <= ack_synced & request;
-      reg_ack <= ack_seen;
-      if (ack_synced && request && !ack_seen) begin
+      ack_seen <= ack_synced & request & reg_req;
+      reg_ack <= ack_seen & ack_synced & ready_synced & request & reg_req;
+      if (ack_synced && request && reg_req && !ack_seen) begin
         reg_rdata <= core_read_data;
       end
     end
@@ -121,6 +150,7 @@ module register_port #(
   // CORE SIDE HANDSHAKE
   logic        request_synced;
   logic        start;
+  logic [1:0]  settle;
   logic        busy;
   logic        access;
   logic        waiting;
@@ -137,8 +167,22 @@ module register_port #(
     .data_out (request_synced)
   );
 
-  assign start = request_synced & ~busy & ~core_ack;
+  assign start = request_synced & core_ready & ~busy & ~core_ack;
   assign table_range = (command_address[9:6] == 4'b0001) | (command_address[9:6] == 4'b0010);
+
+  // The request synchronizer reads low under rst_n, so the request is
+  // tested only once both of its stages hold samples taken after the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+      core_ready <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !request_synced) begin
+        core_ready <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +204,7 @@ module register_port #(
       end else if (table_ack) begin
         waiting <= 1'b0;
       end
-      if (loaded) begin
+      if (loaded && request_synced) begin
         core_ack <= 1'b1;
       end else if (!request_synced) begin
         core_ack <= 1'b0;
@@ -233,10 +277,10 @@ module register_port #(
   end
 
   // READ DATA
+  // Not reset, because reg_clk may still be taking it under an acknowledge
+  // that was raised before rst_n.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_read_data <= '0;
-    end else if (access && !table_range && !command_write) begin
+    if (access && !table_range && !command_write) begin
       core_read_data <= local_select;
     end else if (waiting && table_ack && !command_write) begin
       core_read_data <= table_rdata;

@@ -272,6 +272,7 @@ module residency_control (
   logic        writer_finish_taken;
   logic        writer_head_spilled;
   logic [3:0]  writer_allowed;
+  logic [3:0]  writer_room;
   logic [3:0]  writer_take;
   logic [3:0]  writer_short;
   logic [3:0]  writer_starved;
@@ -303,6 +304,7 @@ module residency_control (
     .wclose_lines       (wclose_lines),
     .wclose_end         (wclose_end),
     .alloc_allowed      (writer_allowed),
+    .alloc_room         (writer_room),
     .alloc_id           (alloc_id),
     .alloc_take         (writer_take),
     .short              (writer_short),
@@ -413,8 +415,9 @@ module residency_control (
   // A demand refetch comes first, then the writer, which leaves the
   // segments reserved by a prefetch.
   for (genvar k = 0; k < 4; k++) begin : g_allocation
-    assign writer_allowed[k] = alloc_ready[k] && !refetch_wants[k] && !refetch_take[k]
-                               && segment_free[7*k +: 7] > reserved[7*k +: 7];
+    assign writer_room[k] = alloc_ready[k] && !refetch_wants[k]
+                            && segment_free[7*k +: 7] > reserved[7*k +: 7];
+    assign writer_allowed[k] = writer_room[k] && !refetch_take[k];
 
     // A grant that a slice holds past the end of a tensor has no data,
     // so the FREE register counts it as free.
@@ -445,6 +448,7 @@ module residency_control (
     .start_slice        (spill_start_slice),
     .writer_head        (writer_head),
     .writer_closed      (writer_closed),
+    .writer_closing     (wclose_valid),
     .writer_lines       (writer_lines),
     .writer_pending     (writer_pending),
     .busy               (spill_busy),

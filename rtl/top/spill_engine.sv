@@ -10,6 +10,7 @@ module spill_engine (
   input  logic [1:0]    start_slice,         // head spills only
   input  logic [23:0]   writer_head,
   input  logic [27:0]   writer_closed,
+  input  logic [3:0]    writer_closing,      // a close not yet in writer_closed
   input  logic [55:0]   writer_lines,
   input  logic [3:0]    writer_pending,      // an entry write still to come
   output logic          busy,
@@ -209,9 +210,11 @@ module spill_engine (
 
         // A head segment that is the only one closed may have no entry
         // yet, and its link is not needed. Otherwise the entry is read
-        // once the writer has stored it.
+        // once the writer has stored it. A close in the test's cycle
+        // counts, because the writer takes the report one cycle later and
+        // would then make link 0 the head.
         LINK: begin
-          if (closed_here == 7'd1 && !entry_request && !waiting) begin
+          if (closed_here == 7'd1 && !writer_closing[slice] && !entry_request && !waiting) begin
             head_done <= 1'b1;
             head_done_slice <= slice;
             head_done_link <= '0;
