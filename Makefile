@@ -185,6 +185,9 @@ ci-unit: slice-traffic-fails
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_residency_race.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_read_ends.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_reset_meet.sh
 
 # The slice bench under concurrent traffic must fail on each of its bad inputs
 .PHONY: slice-traffic-fails

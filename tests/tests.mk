@@ -140,6 +140,21 @@ head-spill-strict:
 tensor-change-fails:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh fails
 
+# DEFECTS OF RELEASE 1.2
+# Each bench must fail on the RTL of release 1.2, taken from git: a segment
+# in two chains after a head spill and a victim claimed during a prefetch,
+# the next tensor's sums after extra or missing decoder beats, and register
+# reads, acknowledges and receive credits around rst_n.
+.PHONY: residency-race-fails read-ends-fails reset-meet-fails
+residency-race-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_residency_race.sh fails
+
+read-ends-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_read_ends.sh fails
+
+reset-meet-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_reset_meet.sh fails
+
 # PROOFS OF THE REVIEW FINDINGS
 # The findings M1 to M3 are proved on the RTL of the freeze, taken from git,
 # and the assertions that replaced their dead logic on the RTL as it is.
