@@ -92,7 +92,7 @@ When it is high the block takes the beat offered in that cycle.
 It is low during ``rst_n`` and while any slice's ingress FIFO lacks room, and while the store is making room by a spill.
 The four slices behave alike, so a stall caused by any one of them gives the same ``enc_ready`` sequence.
 When the writer waits for the segment that a head spill frees, ``enc_ready`` rises again exactly 10 cycles after the ``SPILL_LINE`` flit that carries the last line of that segment, provided that the DMA returns each credit in the cycle in which it takes the flit.
-Release 1.2 departs from this while a decoder read runs: where an unpacker read of the same bank holds off the slice's first write into the new segment, ``enc_ready`` rises 11 cycles after that flit.
+The block misses this while a decoder read runs: where an unpacker read of the same bank holds off the slice's first write into the new segment, ``enc_ready`` rises 11 cycles after that flit.
 
 Decoder and sum streams
 -----------------------
@@ -200,7 +200,7 @@ Bits outside the listed fields read as zero, and writes to them are ignored.
 The consumer layer of a tag is taken from ``TCFG`` when the encoder's first beat of the tensor is taken, and its scale and shift when the decoder's first beat is.
 A later write changes only the next use.
 A prefetch is due for a ``SPILLED`` tag when (consumer layer - ``LAYER`` current layer) mod 256 is at most the prefetch distance.
-Release 1.2 departs from this rule: its search takes only consumer layers at or above the current layer, so a tag whose window wraps past layer 255 is not prefetched, and its decoder read waits for a demand refetch.
+The block departs from this rule: its search takes only consumer layers at or above the current layer, so a tag whose window wraps past layer 255 is not prefetched, and its decoder read waits for a demand refetch.
 
 State codes in ``TSTAT``: 0 ``FREE``, 1 ``WRITING``, 2 ``RESIDENT``, 3 ``SPILLING``, 4 ``SPILLED``, 5 ``REFETCHING``, 6 ``READING``.
 

@@ -331,31 +331,31 @@ Size
 
 The requirements gave 26,000 cells a slice and 17,000 of the top's own as estimates.
 Both levels came out larger, and the tables below give the size of each unit as built.
-The synthesized and routed figures are from the clean build of commit 68cfcc3 (runs ``slice-route-5`` and ``top-route-8``), counted by ``make unit-size`` (``scripts/unit_size.py``).
+The synthesized and routed figures are from the clean build of commit c043b8f (runs ``slice-route-8`` and ``top-route-11``), counted by ``make unit-size`` (``scripts/unit_size.py``).
 A cell is counted in the unit whose instance path its name begins with.
 Cells that the layout flow adds have names of their own and are counted by kind, and taps and row ends are left out.
 
 =======================================  ===========  ======  ======  ======
 unit (instance)                          synthesized  flops   routed  flops
 =======================================  ===========  ======  ======  ======
-``ingress`` (``u_ingress``)              4,581        2,483   4,565   2,483
-``compressor`` (``u_compressor``)        1,811        508     1,777   508
-``line_packer`` (``u_packer``)           3,490        1,060   3,465   1,060
-``bank_control`` (``u_banks``)           1,905        520     1,866   520
-``read_sequencer``                       217          68      209     68
-``line_unpacker``                        7,356        2,376   7,305   2,376
-``expander``                             2,212        645     2,084   645
-``requant_lanes``                        4,100        843     3,926   843
-``egress``                               412          262     410     262
-``slice_control`` (``u_control``)        3,479        1,683   3,453   1,683
-slice glue and the 8 SRAMs               35           0       41      0
-clock tree                                                    405
-hold buffers                                                  2,066
-timing and slew repair                                        1,324
-logic remapped by repair                                      160
+``ingress`` (``u_ingress``)              4,586        2,483   4,575   2,483
+``compressor`` (``u_compressor``)        1,862        508     1,828   508
+``line_packer`` (``u_packer``)           3,530        1,060   3,516   1,060
+``bank_control`` (``u_banks``)           1,904        520     1,844   520
+``read_sequencer``                       216          68      200     68
+``line_unpacker``                        7,384        2,376   7,330   2,376
+``expander``                             2,211        645     2,082   645
+``requant_lanes``                        4,086        843     3,904   843
+``egress``                               415          262     412     262
+``slice_control`` (``u_control``)        3,482        1,683   3,456   1,683
+slice glue and the 8 SRAMs               35           0       39      0
+clock tree                                                    398
+hold buffers                                                  1,947
+timing and slew repair                                        1,400
+logic remapped by repair                                      181
 port buffers                                                  1,017
 scan enable tree and scan port buffers                        546
-total                                    29,598       10,448  34,619  10,448
+total                                    29,711       10,448  34,675  10,448
 =======================================  ===========  ======  ======  ======
 
 The four read units stand under ``u_read``.
@@ -363,41 +363,42 @@ The four read units stand under ``u_read``.
 ==============================================  ===========  ======  ======  ======
 unit (instance)                                 synthesized  flops   routed  flops
 ==============================================  ===========  ======  ======  ======
-``stream_control``                              4,481        2,188   4,448   2,188
-``dma_link``                                    8,769        4,103   8,647   4,103
-``passthrough``                                 2,112        1,056   1,976   1,056
-``register_port`` and the reset synchronizer    177          177     177     177
-``residency_control``, own logic                7,229        473     6,830   473
-``lifetime_table`` (``u_lifetime``)             3,228        1,248   2,947   1,248
-``descriptor_table`` (``u_descriptor``)         59           0       65      0
-``segment_table`` (``u_segment``)               1,777        284     1,698   284
-``eviction_search`` (``u_eviction``)            1,382        54      920     54
-``prefetch_scheduler`` (``u_prefetch``)         1,877        86      1,460   86
-chain writer, chain reader, spill and refetch   1,321        1,321   1,321   1,321
-top glue, 4 slices and 2 SRAMs                  648          88      520     88
-clock tree                                                           744
-hold buffers                                                         6,896
+``stream_control``                              4,525        2,188   4,489   2,188
+``dma_link``                                    8,245        4,107   8,074   4,107
+``passthrough``                                 2,112        1,056   1,970   1,056
+``register_port`` and the reset synchronizer    183          183     183     183
+``residency_control``, own logic                7,838        489     7,492   489
+look-ahead search (``u_ahead_search``)          1,418        86      1,330   86
+``lifetime_table`` (``u_lifetime``)             3,261        1,248   3,166   1,248
+``descriptor_table`` (``u_descriptor``)         59           0       66      0
+``segment_table`` (``u_segment``)               1,881        284     1,821   284
+``eviction_search`` (``u_eviction``)            1,085        54      977     54
+``prefetch_scheduler`` (``u_prefetch``)         1,727        86      1,573   86
+chain writer, chain reader, spill and refetch   1,420        1,420   1,420   1,420
+top glue, 4 slices and 2 SRAMs                  648          88      552     88
+clock tree                                                           738
+hold buffers                                                         7,181
 repeaters of the slice and crossing nets                             7,656
-timing and slew repair                                               2,262
-logic remapped by repair                                             1,245
+timing and slew repair                                               2,263
+logic remapped by repair                                             512
 port buffers                                                         2,919
 scan enable tree and scan port buffers                               546
-total                                           33,060       11,078  53,277  11,078
+total                                           34,402       11,289  54,928  11,289
 ==============================================  ===========  ======  ======  ======
 
 The table units stand under ``u_residency_control``, whose own logic also counts the receive data gate.
 
 The differences have these causes:
 
-- Flops dominate the size at both levels, about 10,400 a slice and 11,100 at the top, against the 4,950 a slice that the plan named before FIFOs and control (runs table, trial synthesis).
+- Flops dominate the size at both levels, about 10,400 a slice and 11,300 at the top, against the 4,950 a slice that the plan named before FIFOs and control (runs table, trial synthesis).
   Every ASAP7 flop has only an inverted output, so about 5,300 of a slice's synthesized cells are inverters (runs table, trial synthesis).
 - Scan costs no cell in the units, because every flop is swapped one for one for a scan flop.
   It adds the scan enable tree and the buffers of the scan ports, 546 cells at each level, and some of the hold buffers.
-- Hold buffers are the largest addition: 2,066 in a slice, at the SRAM inputs, on the south inputs, whose budget leaves no hold margin, and in front of the output buffers, and 6,896 at the top, most of them on input ports, whose minimum delay of 0 is counted from the mean clock arrival (run record *Hold repair*).
+- Hold buffers are the largest addition: 1,947 in a slice, at the SRAM inputs, on the south inputs, whose budget leaves no hold margin, and in front of the output buffers, and 7,181 at the top, most of them on input ports, whose minimum delay of 0 is counted from the mean clock arrival (run record *Hold repair*).
 - The top's repeaters are fixed by the floorplan: 4,224 on the pass-through crossing, 2,288 at the slices' north pins, and 1,144 more on the nets of slices 0 and 3 that cross slices 1 and 2.
-- The clock trees add 405 buffers in a slice and 744 at the top, and port buffers 1,017 and 2,919.
-- Inside the units, timing repair resizes and restructures logic, so the units lose up to a third of their cells (the eviction search) and mostly 1 to 10%.
-  The cells that repair rebuilds lose their unit's name and are counted apart (160 and 1,245).
+- The clock trees add 398 buffers in a slice and 738 at the top, and port buffers 1,017 and 2,919.
+- Inside the units, timing repair resizes and restructures logic, so the units lose up to a tenth of their cells (the eviction search and the prefetch scheduler) and mostly 1 to 5%.
+  The cells that repair rebuilds lose their unit's name and are counted apart (181 and 512).
 
 Floorplan
 ---------
