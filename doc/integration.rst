@@ -5,7 +5,8 @@ The skip buffer is handed to chip integration as one hard block, ``skb_top``, 53
 The chip sees the top's outline, pins, supply straps and timing model.
 The slice's views come along for flat timing and for checks that look inside the block.
 
-The figures below are from the routed top of run ``top-route-8`` and the routed slice of run ``slice-route-5``, whose views the top reads, both from the clean build of commit 68cfcc3 that is release 1.1.
+The figures below are from the routed top of run ``top-route-11`` and the routed slice of run ``slice-route-8``, whose views the top reads, both from the clean build of commit c043b8f that is release 1.3.
+The full-rate derivative (``skb_top_x16``) has the same pins, straps and chains; its outline and figures are in the README.
 Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 Pins
@@ -93,7 +94,7 @@ The M8 straps cross the slices at 5 um for each rail, with via stacks to every s
 The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
 The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.
 The chip's own grid and bumps therefore have to hold the M9 straps of the block at the supply, and any drop before them comes out of the chip's share.
-The top's IR run of ``top-route-8`` gave 1.50% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on each rail.
+The top's IR check of ``top-route-11`` (in a sign-off run stopped before its end) gave 1.51% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on VDD and 0.29% on VSS.
 
 Scan
 ----
@@ -104,13 +105,13 @@ Shift mode holds ``scan_en`` at 1 and shifts at 100 MHz on both clocks.
 ================  ===========  =====  ==============  =====================================================
 chains            clock        count  length (flops)  ports
 ================  ===========  =====  ==============  =====================================================
-top, 0 to 18      ``clk``      19     578 or 579      ``scan_in[i]``, ``scan_out[i]``
-top, 19           ``reg_clk``  1      78              ``scan_in[19]``, ``scan_out[19]``
+top, 0 to 18      ``clk``      19     589 or 590      ``scan_in[i]``, ``scan_out[i]``
+top, 19           ``reg_clk``  1      81              ``scan_in[19]``, ``scan_out[19]``
 slice k, chain i  ``clk``      80     522 or 523      ``scan_in[20 + 20k + i]``, ``scan_out[20 + 20k + i]``
 ================  ===========  =====  ==============  =====================================================
 
 The flops of ASAP7's scan cell have only an inverted output, so a chain may invert its data.
-At the top, chain 0 holds 578 flops and keeps its polarity, chains 1 to 18 hold 579 and invert, and chain 19 keeps its polarity.
+At the top, chains 0 and 9 hold 589 flops and invert, the other seventeen ``clk`` chains hold 590 and keep their polarity, and chain 19 inverts.
 In each slice, chains 2, 4, 7, 9, 12, 14, 17 and 19 hold 523 flops and invert, and the other twelve hold 522 and keep their polarity.
 ``skb_top_chains.tsv`` and ``skb_slice_chains.tsv`` in the hand-off list every chain with its first and last flop.
 
@@ -121,9 +122,9 @@ Hand-off views
 
 - ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes. The Liberty views are written from the functional constraints and carry the scan ports' arcs, so they serve both modes.
 - ``skb_slice``: the same views, and the boundary constraints of each mode that its timing models were written from.
-- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 2.7% of the slice and 5.4% of the top).
+- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 3.0% of the slice and 7.9% of the top).
 - ``MANIFEST.tsv``: the sha256 of every file, with the commit and run it came from.
 
 The hand-off constraints are written out from the routed layout and name no file of the build machine.
 The SRAM macros have no layout in the GDS and a typical timing view only.
-Both levels are signed off (release 1.1), and ``signoff/pending`` is empty.
+In release 1.3 the slice is signed off, and the top's sign-off run passed every check it finished but was stopped before its end (README, Status), so the top is not yet signed off. ``signoff/pending`` holds one item of the project's own, the head spill's resume of 11 cycles with a read running (``doc/interface.rst``, under ``enc_ready``).
