@@ -451,3 +451,43 @@ A dash means that the stage does not give the figure.
      - 0 (sign-off)
      - 8,474
      - ``release.rst``
+   * - slice-route-8
+     - skb_slice
+     - RTL of c043b8f (six defects of release 1.2 mended), new build folder on a new machine, flow of 292502b; whole sign-off SIGNOFF PASS
+     - +10.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 5,895
+     - ``release.rst``
+   * - top-route-11
+     - skb_top
+     - same build folder; whole sign-off stopped after 20 checks passed, with its timing audit unfinished
+     - +11.4 (sign-off, stopped run)
+     - 0
+     - +7.0 (sign-off, stopped run)
+     - not read
+     - 0 (sign-off)
+     - not read
+     - ``release.rst``
+   * - slice-x16-route-4
+     - skb_slice_x16
+     - same build folder, ``SKB_LANES`` = 16; whole sign-off SIGNOFF PASS
+     - +18.5 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 6,351
+     - ``release.rst``
+   * - top-x16-route-3
+     - skb_top_x16
+     - same build folder; no sign-off run
+     - +9.9 (flow)
+     - 0
+     - +7.2 (flow)
+     - not read
+     - not run
+     - not read
+     - ``release.rst``

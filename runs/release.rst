@@ -1,6 +1,90 @@
 Clean builds and releases
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends six defects that top-level simulations found in the RTL of release 1.2 (593e17c), in both configurations.
+The RTL, its constraint and the crossing entry are one commit (c043b8f), and the benches that show each defect are the next (7d6aa43).
+Both configurations were laid out from scratch from c043b8f in a new build folder on a new machine, with the flow of 292502b unchanged: runs ``slice-route-8``, ``top-route-11``, ``slice-x16-route-4`` and ``top-x16-route-3``.
+
+Defects and mends:
+
+- Head spill link (``spill_engine``). The spill tests whether the segment it frees is the slice's only closed one against the writer's registered count, which leaves out a close in the same cycle. With the close there, the spill reported link 0, and the writer made segment 0, which a refetch held, the slice's head, so one segment stood in two chains and both tensors' lines were overwritten. The test now counts the close of its own cycle.
+- Tensor end on a line (``line_unpacker``). After extra decoder beats on a tensor whose stream ends on a line, the next tensor's first line took the place of a pad in a full window, and only offset 0 of the current table came from it, so its second group on was cut wrongly. A close that keeps exactly one line now reloads the table from that line.
+- Early end under a stall (``line_unpacker``). While a close waited on the egress stall no line entered the window, and the open tensor's remaining lines could overrun the three-line buffer. The open tensor's lines are now dropped as soon as it is closing.
+- Needless eviction (``residency_control``, ``chain_writer``). In every cycle in which a refetch took a free segment of a slice, the writer read as short of segments and the eviction claimed its victim, or a head spill started, with some 50 segments free. A take alone now only delays the grant.
+- Register port under ``rst_n`` (``register_port``). ``rst_n`` cleared the read data while its acknowledge was still crossing to ``reg_clk``, and the repeat after the reset could be acknowledged with ``reg_req`` low or to the next request. The core now holds a ready flag, low from ``rst_n`` until it has seen the request low, which crosses back into ``reg_clk`` (``u_ready_sync``). The ``reg_clk`` side withdraws the request while the core is not ready and raises it again afterwards, and ``reg_ack`` needs the acknowledge, ready and request of its own cycle. The read data is no longer reset.
+- Receive credits (``dma_link``). A flit sent without a credit was dropped only when the buffer was full, so one held across link-up was stored and credited back, and the DMA held nine credits. A count of the credits that the DMA holds now drops every flit that arrives without one.
+
+Benches, each at 8 and 16 lanes; all three pass on the RTL of c043b8f. On the RTL of 593e17c:
+
+- ``run_residency_race.sh``: a ``SPILL_LINE`` of tag 11 carries line 96 of tag 10, and 22 (8 lanes) and 33 (16 lanes) ``SPILL_LINE`` flits of ``RESIDENT`` tags go out with ``FREE`` at 0x39393737 and 0x33343434.
+- ``run_read_ends.sh``: the next tensor's sums are wrong after extra beats (both lane counts) and after an early end (16 lanes).
+- ``run_reset_meet.sh``: 37 PARAM and 23 ID reads wrong in 96 resets, 24 acknowledges with ``reg_req`` low, and 9 credit pulses after link-up.
+
+The ``*-fails`` targets build each bench on the RTL of 593e17c taken from git and must see every defect there; CI runs them.
+The early end was not caught at 8 lanes in 16 rounds, so that case is judged at 16 lanes alone.
+The write rule of ``run_reset_meet.sh`` lets an acknowledge that rises within three ``clk`` plus three ``reg_clk`` cycles of the falling ``rst_n`` belong to a write done before the reset; the two synchronizers make that window, and the interface states it.
+
+The figures that the documents state were measured again on c043b8f (``make ci-unit`` on a clean clone of 7d6aa43): refetch latency 7 cycles at both lane counts, a look-ahead open 1 cycle at the port (1 cycle without a sum at 8 lanes, 2 at 16), and a head spill's resume at 10 cycles in 129 of 133 waits at 8 lanes and 126 of 128 at 16, the rest at 11 with a read running (the listed miss).
+
+Layouts. The flow's own final reports, before sign-off:
+
+=====================  ===================  ===================  ====================
+run                    setup at SS (ps)     hold at FF (ps)      release 1.2 run
+=====================  ===================  ===================  ====================
+``slice-route-8``      +7.5                 +6.9                 ``slice-route-7``
+``top-route-11``       +10.5                +7.0                 ``top-route-10``
+``slice-x16-route-4``  +19.2                +7.0                 ``slice-x16-route-3``
+``top-x16-route-3``    +9.9                 +7.2                 ``top-x16-route-2``
+=====================  ===================  ===================  ====================
+
+Sign-off runs, one at a time, with ``--record``:
+
+.. code-block:: text
+
+   skb_slice (slice-route-8), 43 min beside other work:
+   SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 276 s       setup +10.3 ps at SS, hold +6.9 ps at FF
+   PASS  gatesim      22 of 22 items passed, 1763 s
+   PASS  mutants      2 of 2 items passed, 1893 s        30 of 30 caught, control draw 18 of 20
+   PASS  ir           2 of 2 items passed, 2561 s        0.24% (VDD) and 0.29% (VSS)
+
+   skb_top (top-route-11), stopped after 136 min:
+   PASS  crossings    8 of 8 items passed, 248 s         the register port's new ready synchronizer included
+   PASS  lvs          7 of 7 items passed, 1411 s
+   PASS  bench        16 of 16 items passed, 1570 s      1,024 sums in 2,047 cycles
+   PASS  gatesim      24 of 24 items passed, 1791 s
+   PASS  slack        36 of 36 items passed, 2126 s      setup +11.4 ps at SS, hold +7.0 ps at FF
+   PASS  ir           2 of 2 items passed, 2700 s        1.51% (VDD) and 1.52% (VSS)
+   PASS  mutants      2 of 2 items passed, 3093 s        28 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 3373 s
+   not finished: clocks, constrained, sdc, exceptions, routing (waiting on the timing audit), levels, goals
+
+.. code-block:: text
+
+   skb_slice_x16 (slice-x16-route-4):
+   SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   slack: setup +18.5 ps at SS, hold +6.2 ps at FF; IR 0.24% (VDD) and 0.24% (VSS); mutants 100 %
+
+The top's run had passed 20 checks, and every one that it finished; the rest wait on one timing audit a mode, which is single-threaded.
+After 101 minutes the functional audit had passed every port once and 627 of 3,449 ports in its second pass, at 3 to 20 ports a minute (the DMA receive data ports were the slowest), and the shift audit 1,209.
+At that rate it needed about three more hours, more than the time that was left, so the run was stopped and the time given to the x16 slice's run.
+The tops of release 1.2 ran whole in 70 to 86 minutes. The cause of the slower audit is not known: the machine is new, and the run began beside the test command and the project's own checks.
+``skb_top_x16`` had no sign-off run. Both tops' rows in ``runs/signoff.csv`` are still those of release 1.2's layouts.
+
+The project's own checks on the final layouts (``make own-checks`` without its unit benches, which the test command ran):
+
+- cell check: no barred cell in the eight netlists; SLVT 1.2% and 3.0% of the 8-lane slice (synthesized, routed), 4.8% and 7.9% of its top; 1.3% and 3.2% of the x16 slice, 5.0% and 12.3% of its top.
+- floorplan: 83 checks pass at each configuration. Feed points of the slice's IR check match the routed top: 836 a rail at 8 lanes, 836 (VDD) and 880 (VSS) at x16.
+- scan shift: 20 slice chains and 100 top chains, 64 bits past each, in both configurations. Four-state check: no unknown control output in either.
+- flat timing, 8 lanes: functional +9.3 ps setup and +22.0 ps hold at SS, +253.7 and +6.9 ps at FF; shift +741.7 and +22.0 ps at SS, +847.8 and +7.0 ps at FF. Port registers within +33.0 ps of the mean at SS and +30.4 ps at FF (bar 47.2 ps); in shift mode +33.1 and +33.4 ps (bar 500 ps).
+- flat timing, x16: functional +13.6 ps setup and +21.6 ps hold at SS, +232.4 and +7.2 ps at FF; shift +715.8 and +21.6 ps at SS, +837.1 and +7.2 ps at FF. Port registers within +29.7 ps of the mean at SS and +23.3 ps at FF; in shift mode +30.4 and +24.8 ps.
+
+The test command ``.ci/run`` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME, in 132 minutes on seven cores at low priority beside the layouts and sign-off runs; its bench of the x16 top gave 1,024 sums in 1,030 cycles (0.994) with coverage and mutants passing.
+Not run on these layouts: a whole sign-off of either top to its end, the release bars, and ``make handoff``.
+
 Release 1.2
 -----------
 

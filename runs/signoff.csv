@@ -1,36 +1,36 @@
 name,figure,value
-skb_slice,bench_cycles,3765
+skb_slice,bench_cycles,3659
 skb_slice,bench_lanes,8
 skb_slice,bench_sum_beats,1024
 skb_slice,bench_window_cycles,2047
-skb_slice,cell_area_um2,5947.15
+skb_slice,cell_area_um2,5894.66
 skb_slice,core_area_um2,22730.8
 skb_slice,die_area_um2,23433
 skb_slice,excepted_endpoints,0
 skb_slice,exceptions,2
-skb_slice,hold_slack_ns,0.006477
+skb_slice,hold_slack_ns,0.006869
 skb_slice,period_ns,0.943
-skb_slice,power_mw,61.0339
-skb_slice,setup_slack_ns,0.012346
-skb_slice,synth_cells,29963
+skb_slice,power_mw,61.1049
+skb_slice,setup_slack_ns,0.010259
+skb_slice,synth_cells,29703
 skb_slice,timed_endpoints,43904
-skb_slice,wire_length_um,294766
-skb_slice_x16,bench_cycles,2710
+skb_slice,wire_length_um,293632
+skb_slice_x16,bench_cycles,2652
 skb_slice_x16,bench_lanes,16
 skb_slice_x16,bench_sum_beats,1024
 skb_slice_x16,bench_window_cycles,1030
-skb_slice_x16,cell_area_um2,6388.81
+skb_slice_x16,cell_area_um2,6350.84
 skb_slice_x16,core_area_um2,23441.1
 skb_slice_x16,die_area_um2,24150.3
 skb_slice_x16,excepted_endpoints,0
 skb_slice_x16,exceptions,2
-skb_slice_x16,hold_slack_ns,0.008762
+skb_slice_x16,hold_slack_ns,0.006239
 skb_slice_x16,period_ns,0.943
-skb_slice_x16,power_mw,62.9432
-skb_slice_x16,setup_slack_ns,0.039585
-skb_slice_x16,synth_cells,32425
+skb_slice_x16,power_mw,62.7543
+skb_slice_x16,setup_slack_ns,0.018472
+skb_slice_x16,synth_cells,32464
 skb_slice_x16,timed_endpoints,45556
-skb_slice_x16,wire_length_um,309889
+skb_slice_x16,wire_length_um,305239
 skb_top,bench_cycles,3765
 skb_top,bench_lanes,8
 skb_top,bench_sum_beats,1024

@@ -7,75 +7,82 @@ The top keeps the lifetime, descriptor and segment tables, spills tensors to the
 
 ![routed skb_top](runs/pictures/skb_top_routed.png)
 
-The routed 8-lane top with its four slices (run `top-route-10`, commit 292502b).
+The routed 8-lane top with its four slices (run `top-route-11`, commit c043b8f).
 The die is 535.68 x 250.56 um, or 134,220 um2.
-The full-rate derivative's routed top is `runs/pictures/skb_top_routed_x16.png` (run `top-x16-route-2`).
+The full-rate derivative's routed top is `runs/pictures/skb_top_routed_x16.png` (run `top-x16-route-3`).
 
-## Release 1.2
+## Release 1.3
 
 The block is built in two configurations from one RTL.
 The 8-lane block (`skb_slice`, `skb_top`, no define) gives one 64-byte sum every two cycles, as the size requirement allows.
 The full-rate derivative (`skb_slice_x16`, `skb_top_x16`, define `SKB_LANES=16`, `make TARGET-x16`, build folder `build/x16`) gives one sum every cycle.
 Both carry the top's tensor change with a look-ahead (`doc/specification.rst`, Residency, Tensor change) and the unpacker's start-up fix (review rows X1 and X2).
 
-All figures below come from one build folder laid out from scratch with the flow of commit 292502b (the RTL is that of c395210; nothing in the RTL has changed since): runs `slice-route-7`, `top-route-10`, `slice-x16-route-3` and `top-x16-route-2`.
-The sign-off command ran as a whole on each of the four levels, one run at a time, with `--record`, and wrote `runs/signoff.csv`; each level's last whole run gave SIGNOFF PASS on the final files. The release bars (`make release`, `make release-x16`) then ran on the same build against that record, and the project's own checks ran on the same layouts (`make own-checks`, `make own-checks-x16`). `runs/release.rst` lists the runs in order.
-Release 1.2 is complete, with its figures from the layouts of 292502b: all four levels give SIGNOFF PASS in a whole run and pass their release bars, with one listed miss of a unit bench (Status).
+Release 1.3 mends six defects of release 1.2's RTL in both configurations: a head spill that could take link 0 as the next head and so put a segment in two chains, the next tensor's sums after extra decoder beats on a tensor that ends on a line, a buffer overrun in the unpacker when a read ends early during a stall, a victim claimed while a prefetch took free segments, register reads and acknowledges that meet `rst_n`, and an inbound flit without a credit that was credited back.
+Each has a unit bench that fails on the RTL of release 1.2 (`make residency-race-fails read-ends-fails reset-meet-fails`) and passes on this one (`runs/release.rst`, Release 1.3).
+
+All figures below come from one build folder laid out from scratch from commit c043b8f, whose flow is that of 292502b with the register port's new synchronizer constrained: runs `slice-route-8`, `top-route-11`, `slice-x16-route-4` and `top-x16-route-3`.
+The sign-off command ran as a whole on the levels one at a time, with `--record`, which wrote their rows of `runs/signoff.csv`: `skb_slice` gave SIGNOFF PASS, and `skb_slice_x16` gave SIGNOFF PASS.
+The whole run of `skb_top` passed each of the 20 checks that it finished, but its timing audit, which five more checks wait on, had covered 627 of its 3,449 ports in its second pass of the functional mode after 101 minutes and was stopped; at that rate it needed about three more hours (`runs/release.rst`, Release 1.3).
+`skb_top_x16` has not had a sign-off run on this layout, and the rows of both tops in `runs/signoff.csv` are still those of release 1.2's layouts.
+Release 1.3 is therefore not signed off at the tops.
+The project's own checks ran on the layouts of both configurations (`make own-checks` and its x16 twin, with the unit benches run by the test command on a clean clone).
+The release bars (`make release`) have not been run on these layouts.
+The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires as part of every build; no earlier ECO or metal patch stands outside the build.
 
 ## Targets and results, 8 lanes
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-7`, 292502b |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-route-10`, 292502b |
-| core clock at SS, slice | 943 ps, setup and hold met | +12.3 ps setup at SS, +6.5 ps hold at FF | `slice-route-7` |
-| core clock at SS, top | 943 ps, setup and hold met | +7.5 ps setup at SS, +6.9 ps hold at FF, with the slices' views | `top-route-10` |
-| flat timing across both levels | met at SS and FF in both modes | functional: +4.4 ps setup and +18.0 ps hold at SS, +234.8 and +6.5 ps at FF; shift: +706.9 and +18.0 ps at SS, +836.2 and +6.5 ps at FF | `make flat-timing`, `top-route-10` |
-| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | functional +39.4 ps at SS, +42.9 ps at FF; shift mode +42.0 and +49.5 ps (bar 500 ps) | `make flat-timing`, `top-route-10` |
-| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | sign-off bench, `slice-route-7` |
-| refetch latency | at most 7 cycles | 7 cycles | unit benches `tests/unit`, 292502b |
-| cells a slice | about 26,000 (estimate) | 29,963 synthesized, 35,548 placed | `slice-route-7` |
-| top's own cells | about 17,000 (estimate) | 34,759 synthesized, 54,312 placed | `top-route-10` |
-| slice utilization | 52% | 51.2% | `slice-route-7` |
-| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-10`, `slice-route-7` |
-| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 (83 floorplan checks pass) | `make check-floorplan-routed`, `top-route-10` |
-| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.52% | `slice-route-7`, `top-route-10` |
-| power at TT, workload | no target; an estimate, with 3.5 mW a 256x64 SRAM and 1 mW a top SRAM | slice 61.0 mW; block 272.0 mW with each slice counted by its own run | `slice-route-7`, `top-route-10` |
-| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.5% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-route-7`, `top-route-10` |
-| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-7`, `top-route-10` |
-| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.7% and 2.9% of the slice (synthesized, routed), 4.7% and 9.2% of the top | `scripts/check_cells.py` |
-| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make scan-shift xcheck`, `top-route-10` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-8`, c043b8f |
+| top sign-off | SIGNOFF PASS | not complete: a whole run passed 20 checks (bench, gatesim, coverage, mutants, slack, ir, power, lvs, drc among them) and was stopped while its timing audit ran; `clocks`, `constrained`, `sdc`, `exceptions`, `routing` and `levels` not reached | `top-route-11`, c043b8f |
+| core clock at SS, slice | 943 ps, setup and hold met | +10.3 ps setup at SS, +6.9 ps hold at FF | `slice-route-8` |
+| core clock at SS, top | 943 ps, setup and hold met | +11.4 ps setup at SS, +7.0 ps hold at FF, with the slices' views (slack check of the stopped run) | `top-route-11` |
+| flat timing across both levels | met at SS and FF in both modes | functional: +9.3 ps setup and +22.0 ps hold at SS, +253.7 and +6.9 ps at FF; shift: +741.7 and +22.0 ps at SS, +847.8 and +7.0 ps at FF | `make flat-timing`, `top-route-11` |
+| clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | functional +33.0 ps at SS, +30.4 ps at FF; shift mode +33.1 and +33.4 ps (bar 500 ps) | `make flat-timing`, `top-route-11` |
+| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | sign-off bench, `slice-route-8` and the stopped `top-route-11` run |
+| refetch latency | at most 7 cycles | 7 cycles | unit benches `tests/unit`, 7d6aa43 |
+| cells a slice | about 26,000 (estimate) | 29,703 synthesized, 34,667 placed | `slice-route-8` |
+| top's own cells | about 17,000 (estimate) | 34,396 synthesized, 54,922 routed (taps and row ends aside) | `top-route-11` |
+| slice utilization | 52% | 51.0% | `slice-route-8` |
+| outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-11`, `slice-route-8` |
+| channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 (83 floorplan checks pass) | `make check-floorplan-routed`, `top-route-11` |
+| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.51% (VDD) and 1.52% (VSS) with each slice's current from its own run (ir check of the stopped run) | `slice-route-8`, `top-route-11` |
+| power at TT, workload | no target; an estimate, with 3.5 mW a 256x64 SRAM and 1 mW a top SRAM | slice 61.1 mW; the block's figure was not read from the stopped run (its power check passed) | `slice-route-8`, `top-route-11` |
+| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top coverage check passed; mutants 28 of 30 (control draw 15 of 20) | `slice-route-8`, `top-route-11` |
+| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-8`, `top-route-11` |
+| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.2% and 3.0% of the slice (synthesized, routed), 4.8% and 7.9% of the top | `scripts/check_cells.py` |
+| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make scan-shift xcheck`, `top-route-11` |
 
 ## Targets and results, full-rate derivative (16 lanes)
 
+The derivative was laid out from the mended RTL and passes the project's own checks. The sign-off command has run on its slice, and not yet on its top.
+Rows from the flow's own reports say so; the sign-off figures of the release 1.2 layouts (`slice-x16-route-3`, `top-x16-route-2`, still in `runs/signoff.csv`) are not repeated here.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-3`, 292502b |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in a whole run on the final files | `top-x16-route-2`, 292502b |
-| sum rate | `sum_beats / window_cycles` at least 0.99 | 0.994 (1,024 sums in 1,030 cycles); the goals `sum_rate` and `lanes` pass | sign-off bench, `top-x16-route-2` |
-| lanes | 16 | 16 | sign-off bench |
-| tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 292502b |
-| core clock at SS, slice | 943 ps, setup and hold met | +39.6 ps setup at SS, +8.8 ps hold at FF | `slice-x16-route-3` |
-| core clock at SS, top | 943 ps, setup and hold met | +6.8 ps setup at SS, +7.1 ps hold at FF, with the slices' views | `top-x16-route-2` |
-| flat timing across both levels | met at SS and FF in both modes | functional: +4.8 ps setup and +21.9 ps hold at SS, +222.8 and +7.1 ps at FF; shift: +691.5 and +21.9 ps at SS, +827.7 and +7.1 ps at FF | `make flat-timing-x16`, `top-x16-route-2` |
-| clock at port registers, flat | within 47.2 ps of the mean | functional +46.3 ps at SS (`u_passthrough.east_data[61]`), +33.2 ps at FF; shift mode -58.3 and -24.1 ps (bar 500 ps) | `make flat-timing-x16`, `top-x16-route-2` |
-| slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51.5% | `slice-x16-route-3` |
-| top outline | about 548 x 251 um, channels at most 12 um, about 2:1 | 549.288 x 250.56 um, 10.152 um channels, 2.19 (83 floorplan checks pass) | `top-x16-route-2` |
-| cells | estimates as the base | slice 32,425 synthesized, 38,314 placed; top 34,767 synthesized, 55,521 placed | `slice-x16-route-3`, `top-x16-route-2` |
-| static IR drop | at most 3% a rail | slice 0.24% fed at the x16 top's M8 crossings (836 and 880 points, matching the routed top); top 1.55% (VDD) and 1.47% (VSS), each slice counted with its own run's 62.9 mW | `slice-x16-route-3`, `top-x16-route-2` |
-| power at TT, workload | no target; an estimate, as the base | slice 62.9 mW; block 280.6 mW with each slice counted by its own run | `slice-x16-route-3`, `top-x16-route-2` |
-| bench coverage, mutants | as the base | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top 99.2% of lines, 98.7% of branches, mutants 28 of 30 (control draw 75%) | `slice-x16-route-3`, `top-x16-route-2` |
-| gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-x16-route-3`, `top-x16-route-2` |
-| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.5% and 2.6% of the slice, 4.8% and 9.3% of the top | `scripts/check_cells.py` |
-| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make own-checks-x16` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-4`, c043b8f |
+| top sign-off | SIGNOFF PASS | not run on this layout | `top-x16-route-3`, c043b8f |
+| sum rate, lanes | `sum_beats / window_cycles` at least 0.99; 16 lanes | 0.994 (1,024 sums in 1,030 cycles), lanes 16; bench, coverage and mutants pass | `make ci-bench-x16` (the sign-off bench alone), 7d6aa43 |
+| tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 7d6aa43 |
+| core clock at SS, slice | 943 ps, setup and hold met | +18.5 ps setup at SS, +6.2 ps hold at FF | `slice-x16-route-4` |
+| core clock at SS, top | 943 ps, setup and hold met | flow's final report: +9.9 ps setup at SS, +7.2 ps hold at FF, with the slices' views | `top-x16-route-3` |
+| flat timing across both levels | met at SS and FF in both modes | functional: +13.6 ps setup and +21.6 ps hold at SS, +232.4 and +7.2 ps at FF; shift: +715.8 and +21.6 ps at SS, +837.1 and +7.2 ps at FF | `make flat-timing-x16`, `top-x16-route-3` |
+| clock at port registers, flat | within 47.2 ps of the mean | functional +29.7 ps at SS, +23.3 ps at FF; shift mode +30.4 and +24.8 ps (bar 500 ps) | `make flat-timing-x16`, `top-x16-route-3` |
+| slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51% (flow's report) | `slice-x16-route-4` |
+| top outline | about 548 x 251 um, channels at most 12 um, about 2:1 | 549.288 x 250.56 um, 10.152 um channels, 2.19 (83 floorplan checks pass) | `make check-floorplan-routed-x16`, `top-x16-route-3` |
+| cells | estimates as the base | slice 32,464 synthesized, 37,913 routed; top 34,234 synthesized, 57,030 routed (taps and row ends aside) | `scripts/check_cells.py` |
+| slice IR drop | at most 1% (the slice's share) | 0.24% (VDD) and 0.24% (VSS), fed at 836 and 880 points that match the x16 top's M8 crossings | `slice-x16-route-4`, `make check-slice-feed-x16` |
+| banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.3% and 3.2% of the slice, 5.0% and 12.3% of the top | `scripts/check_cells.py` |
+| scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make scan-shift-x16 xcheck-x16` |
 
 ## Status
 
-- 8 lanes: SIGNOFF PASS at `skb_slice` and at `skb_top`, each in one whole run on the final files of this build, and the project's own checks pass (flat timing, port-register clock, scan shift, four-state check, cell check, floorplan, slice feed points, unit benches with one listed miss, below).
-- Derivative: SIGNOFF PASS at `skb_slice_x16` and at `skb_top_x16`, each in one whole run on the final files. The x16 top's first whole run had failed `levels` alone (the slice's GDS had been streamed again after the slice's run); its second passed all 29 checks. Its own checks pass.
-- `make release` passed at both 8-lane levels (`SIGNOFF PASS skb_slice: 29 passed`, record 18 of 18; `SIGNOFF PASS skb_top: 30 passed`, record 20 of 20), each command in a run of its own on this build. `make release-x16` passed at the slice (28 passed, record 18 of 18); the x16 top's first release run failed `record` alone, on a power figure recorded by the first whole run without the slices' power, and its repeat against the renewed record passed (`SIGNOFF PASS skb_top_x16: 30 passed`, record 21 of 21).
-- `make handoff` collected the views of both configurations from this build (runs `slice-route-7`, `top-route-10`, `slice-x16-route-3`, `top-x16-route-2`; manifest commit 78a727c).
-- The test command `.ci/run` passed 21 of 21 steps on a clean clone of 292502b with an empty HOME in 60 min, on three cores beside the sign-off runs. It runs the bench with coverage and mutants, the early sign-off and the four-state check for both configurations; the unit benches, proofs, slice placement, equivalence and scan checks are run for the 8-lane block, and the unit benches run at 16 and 8 lanes. The head-spill bench's new cases ran in `make ci-unit head-spill-fails` on a clean clone of 78a727c with an empty HOME (both pass, with the listed miss), not yet within a whole `.ci/run`.
+- 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) in one whole run on the final files of this build. The whole run of `skb_top` (`top-route-11`) passed the 20 checks that it finished and was stopped with its timing audit a fifth done, so the top is not signed off on the mended RTL. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
+- Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) in one whole run. `skb_top_x16` (`top-x16-route-3`) has had no sign-off run; the project's own checks pass on both levels, and the sign-off bench alone passes with coverage and mutants (`make ci-bench-x16`).
+- The sign-off command's timing audit of the 8-lane top, which is single-threaded, had passed every port once and 627 of 3,449 ports in its second pass of the functional mode after 101 minutes, at 3 to 20 ports a minute in that pass, where a whole top run took 70 to 86 minutes at release 1.2. The cause is not known (the machine is new, and the run began beside other work); the next run of each top needs about four hours or the cause found first.
+- The test command `.ci/run` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME (132 min on seven cores at low priority beside the sign-off runs). It runs the benches of release 1.2's defects on that RTL, which fail there as they must, and the new benches pass in `ci-unit` at both lane counts.
+- `make handoff` has not been run on this build; the hand-off of release 1.2 (manifest commit 78a727c) holds release 1.2's RTL.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
 Open items and known weaknesses:
@@ -84,10 +91,12 @@ Open items and known weaknesses:
 - The free-count proof assumes two free rules that are not proved; they rest on the segment table's assertions in every bench run.
 - The top keeps several thousand hold cells, most on input ports, from the minimum input delay of 0 against the mean clock arrival (`runs/hold_repair.rst`).
 - The top's IR check counts each slice's current at the centre of its supply pins (`runs/top_ir.rst`).
-- Missed: the interface's 10 cycles from a head spill's last line to `enc_ready`. With a decoder read running, `enc_ready` can rise 11 cycles after the line, at 8 and at 16 lanes, when an unpacker read of the same bank holds off the slice's first write into the new segment for a cycle: 6 of 261 judged waits in `tests/unit/run_head_spill.sh` (4 of 133 at 8 lanes, 2 of 128 at 16), each after one bank refusal. The bench tells inside the top whether a wait ended on a segment freed by the spill or by the read, and judges every wait for the spill's segments. Its normal run lets exactly this form through as a listed miss (`signoff/pending`) and fails if the miss is no longer seen; `make head-spill-strict` judges every wait against 10 cycles and fails. The RTL is unchanged in release 1.2, because a fix in the slice's bank arbitration or space flag needs both configurations laid out and signed off again.
+- Missed: the interface's 10 cycles from a head spill's last line to `enc_ready`. With a decoder read running, `enc_ready` can rise 11 cycles after the line, at 8 and at 16 lanes, when an unpacker read of the same bank holds off the slice's first write into the new segment for a cycle: 6 of 261 judged waits in `tests/unit/run_head_spill.sh` (4 of 133 at 8 lanes, 2 of 128 at 16), each after one bank refusal. The bench tells inside the top whether a wait ended on a segment freed by the spill or by the read, and judges every wait for the spill's segments. Its normal run lets exactly this form through as a listed miss (`signoff/pending`) and fails if the miss is no longer seen; `make head-spill-strict` judges every wait against 10 cycles and fails. A fix lies in the slice's bank arbitration or space flag.
 - The prefetch search accepts only layers at or above `LAYER` current and within the distance, while the interface states the window modulo 256 (`doc/interface.rst` notes the departure).
-- Flat timing leaves little margin: +4.4 ps (8 lanes) and +4.8 ps (x16) of setup at SS, and the x16 top's port registers reach +46.3 ps of the 47.2 ps bar at SS.
-- Surviving mutants of the top are listed in the sign-off record (`runs/release.rst`); the look-ahead's survivors of the bench are killed by `make tensor-change-fails`, and the unpacker's by the read path unit bench.
+- A register access whose `reg_ack` rises within three `clk` plus three `reg_clk` cycles of the falling `rst_n` may have been performed before the reset took effect, so such a write can be cleared by it (`doc/interface.rst`, Requests that meet). The two synchronizers make this window.
+- The early-end case of `tests/unit/run_read_ends.sh` showed the release 1.2 defect only at 16 lanes, and only in a few of its 16 rounds; at 8 lanes it is judged but did not show the defect.
+- A demand refetch that wants a segment still makes the writer read as short in that slice, and so can claim a victim or start a head spill while the slice has free segments (the interface allows a demand refetch to evict).
+- The head spill's race of `tests/unit/run_residency_race.sh` is met in one pinned run a lane count (seed 2 at 8 lanes, the second run from seed 1 at 16), because its window depends on the whole history of the run.
 - The DRC deck runs on a fifth of each top's windows (281 of 1,404 at 8 lanes), as in every top run.
 
 ## Building
@@ -98,7 +107,7 @@ Everything that names the four design tools is in `tools/`.
 
 | command | result |
 |---|---|
-| `.ci/run` | the test command: model and unit tests, proofs, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks |
+| `.ci/run` | the test command: model and unit tests, proofs, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks, and the benches of release 1.2's defects on that RTL, which must fail |
 | `make synth` | synthesized netlists of both levels |
 | `make slice-gds slice-views` | routed slice, its GDS, LEF and Liberty views |
 | `make top-gds` | routed top and its GDS |
