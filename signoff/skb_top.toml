@@ -1,8 +1,11 @@
 include = "signoff/skb_top.limits.toml"
 design = "designs/skb_top.json"
-# The single-thread constraint audit of the top took 50 minutes in a whole
-# run, and stopped on its time-out when the machine was shared
-patience = 2
+# The constraint audit runs on one thread and searches from each of the
+# top's 3,449 ports twice, once without and once with the path
+# exceptions. On the current build machine one such search took 1.1 to
+# 2.1 s in openroad alone on one core, about three hours in all, over the
+# two hours that patience = 2 allowed. patience = 5 lets it end.
+patience = 5
 
 [vars]
 build = "build"
