@@ -463,13 +463,13 @@ A dash means that the stage does not give the figure.
      - ``release.rst``
    * - top-route-11
      - skb_top
-     - same build folder; whole sign-off stopped after 20 checks passed, with its timing audit unfinished
-     - +11.4 (sign-off, stopped run)
+     - same build folder; first whole sign-off stopped with its timing audit unfinished, second (``patience`` 5) SIGNOFF PASS
+     - +11.4 (sign-off)
      - 0
-     - +7.0 (sign-off, stopped run)
+     - +7.0 (sign-off)
      - not read
      - 0 (sign-off)
-     - not read
+     - 8,537
      - ``release.rst``
    * - slice-x16-route-4
      - skb_slice_x16
@@ -483,11 +483,11 @@ A dash means that the stage does not give the figure.
      - ``release.rst``
    * - top-x16-route-3
      - skb_top_x16
-     - same build folder; no sign-off run
-     - +9.9 (flow)
+     - same build folder; sign-off with ``--only``, 23 checks pass, the five that wait on the timing audit not run
+     - +26.5 (sign-off, ``--only``)
      - 0
-     - +7.2 (flow)
+     - +7.2 (sign-off, ``--only``)
      - not read
-     - not run
-     - not read
+     - 0 (sign-off, ``--only``)
+     - 8,755
      - ``release.rst``

@@ -51,16 +51,19 @@ Sign-off runs, one at a time, with ``--record``:
    PASS  mutants      2 of 2 items passed, 1893 s        30 of 30 caught, control draw 18 of 20
    PASS  ir           2 of 2 items passed, 2561 s        0.24% (VDD) and 0.29% (VSS)
 
-   skb_top (top-route-11), stopped after 136 min:
-   PASS  crossings    8 of 8 items passed, 248 s         the register port's new ready synchronizer included
-   PASS  lvs          7 of 7 items passed, 1411 s
-   PASS  bench        16 of 16 items passed, 1570 s      1,024 sums in 2,047 cycles
-   PASS  gatesim      24 of 24 items passed, 1791 s
-   PASS  slack        36 of 36 items passed, 2126 s      setup +11.4 ps at SS, hold +7.0 ps at FF
-   PASS  ir           2 of 2 items passed, 2700 s        1.51% (VDD) and 1.52% (VSS)
-   PASS  mutants      2 of 2 items passed, 3093 s        28 of 30 caught, control draw 15 of 20
-   PASS  drc          3 of 3 items passed, 3373 s
-   not finished: clocks, constrained, sdc, exceptions, routing (waiting on the timing audit), levels, goals
+   skb_top (top-route-11), 180 min, the machine otherwise quiet but for the x16 top's partial run below:
+   SIGNOFF PASS skb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  crossings    8 of 8 items passed, 216 s         the register port's new ready synchronizer included
+   PASS  bench        16 of 16 items passed, 756 s       1,024 sums in 2,047 cycles
+   PASS  slack        36 of 36 items passed, 1399 s      setup +11.4 ps at SS, hold +7.0 ps at FF
+   PASS  gatesim      24 of 24 items passed, 1624 s
+   PASS  ir           2 of 2 items passed, 2327 s        1.51% (VDD) and 1.52% (VSS)
+   PASS  mutants      2 of 2 items passed, 2580 s        28 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 2954 s
+   PASS  routing      6 of 6 items passed, 9918 s
+   PASS  clocks       16 of 16 items passed, 10803 s     port registers within 19.8 ps of the mean at SS
+   PASS  sdc          21 of 21 items passed, 10816 s
+   PASS  levels       1 of 1 items passed, 0 s           on the run of skb_slice above
 
 .. code-block:: text
 
@@ -68,11 +71,23 @@ Sign-off runs, one at a time, with ``--record``:
    SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    slack: setup +18.5 ps at SS, hold +6.2 ps at FF; IR 0.24% (VDD) and 0.24% (VSS); mutants 100 %
 
-The top's run had passed 20 checks, and every one that it finished; the rest wait on one timing audit a mode, which is single-threaded.
-After 101 minutes the functional audit had passed every port once and 627 of 3,449 ports in its second pass, at 3 to 20 ports a minute (the DMA receive data ports were the slowest), and the shift audit 1,209.
-At that rate it needed about three more hours, more than the time that was left, so the run was stopped and the time given to the x16 slice's run.
-The tops of release 1.2 ran whole in 70 to 86 minutes. The cause of the slower audit is not known: the machine is new, and the run began beside the test command and the project's own checks.
-``skb_top_x16`` had no sign-off run. Both tops' rows in ``runs/signoff.csv`` are still those of release 1.2's layouts.
+The first whole run of ``skb_top`` was stopped after 136 minutes with its timing audit a fifth done, and ran again whole on the same files.
+The sign-off command's constraint audit runs on one thread a mode and searches from each of the top's 3,449 ports twice, once before and once after the path exceptions.
+In openroad alone on one core of this machine one such search took 1.1 to 2.1 s, so the audit needs about three hours, beyond the two hours (patience 2) that the configuration gave each tool.
+Both tops' configurations now set ``patience = 5`` (1358817), and nothing else changed.
+In the second run the functional audit searched every port before the exceptions in about 52 minutes and after them in about 103; the tops of release 1.2 ran whole in 70 to 86 minutes.
+
+``skb_top_x16`` (``top-x16-route-3``) ran every check but the five that wait on the timing audit, in a run with ``--only`` and a folder of its own, beside the 8-lane top's run:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL skb_top_x16 (not signed off): 23 passed; not run: frozen, routing, antenna, clocks, sdc, constrained, exceptions, rebuilt, goals, faults, record
+   PASS  bench        16 of 16 items passed              1,024 sums in 1,030 cycles, lanes 16
+   PASS  slack                                           setup +26.5 ps at SS, hold +7.2 ps at FF
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed                1.55% (VDD) and 1.47% (VSS)
+   PASS  mutants      2 of 2 items passed                28 of 30 caught, control draw 15 of 20
+   PASS  levels       1 of 1 items passed                on the run of skb_slice_x16 above
 
 The project's own checks on the final layouts (``make own-checks`` without its unit benches, which the test command ran):
 
@@ -83,7 +98,7 @@ The project's own checks on the final layouts (``make own-checks`` without its u
 - flat timing, x16: functional +13.6 ps setup and +21.6 ps hold at SS, +232.4 and +7.2 ps at FF; shift +715.8 and +21.6 ps at SS, +837.1 and +7.2 ps at FF. Port registers within +29.7 ps of the mean at SS and +23.3 ps at FF; in shift mode +30.4 and +24.8 ps.
 
 The test command ``.ci/run`` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME, in 132 minutes on seven cores at low priority beside the layouts and sign-off runs; its bench of the x16 top gave 1,024 sums in 1,030 cycles (0.994) with coverage and mutants passing.
-Not run on these layouts: a whole sign-off of either top to its end, the release bars, and ``make handoff``.
+Not run on these layouts: a whole sign-off of the x16 top, the release bars, and ``make handoff``.
 
 Release 1.2
 -----------

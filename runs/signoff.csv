@@ -31,24 +31,24 @@ skb_slice_x16,setup_slack_ns,0.018472
 skb_slice_x16,synth_cells,32464
 skb_slice_x16,timed_endpoints,45556
 skb_slice_x16,wire_length_um,305239
-skb_top,bench_cycles,3765
+skb_top,bench_cycles,3659
 skb_top,bench_lanes,8
 skb_top,bench_sum_beats,1024
 skb_top,bench_window_cycles,2047
-skb_top,cell_area_um2,8473.79
+skb_top,cell_area_um2,8536.68
 skb_top,core_area_um2,131374
 skb_top,die_area_um2,134220
-skb_top,excepted_endpoints,300
-skb_top,exceptions,14
-skb_top,hold_slack_ns,0.006889
+skb_top,excepted_endpoints,304
+skb_top,exceptions,16
+skb_top,hold_slack_ns,0.007021
 skb_top,max_delays_ns,5.943
 skb_top,period_ns,0.943
-skb_top,power_mw,272.015
-skb_top,setup_slack_ns,0.007506
+skb_top,power_mw,272.5
+skb_top,setup_slack_ns,0.011366
 skb_top,sum_rate,1.00049
-skb_top,synth_cells,34759
-skb_top,timed_endpoints,53064
-skb_top,wire_length_um,1.32158e+06
+skb_top,synth_cells,34396
+skb_top,timed_endpoints,53104
+skb_top,wire_length_um,1.33172e+06
 skb_top_x16,bench_cycles,2710
 skb_top_x16,bench_lanes,16
 skb_top_x16,bench_sum_beats,1024

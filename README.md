@@ -22,10 +22,10 @@ Release 1.3 mends six defects of release 1.2's RTL in both configurations: a hea
 Each has a unit bench that fails on the RTL of release 1.2 (`make residency-race-fails read-ends-fails reset-meet-fails`) and passes on this one (`runs/release.rst`, Release 1.3).
 
 All figures below come from one build folder laid out from scratch from commit c043b8f, whose flow is that of 292502b with the register port's new synchronizer constrained: runs `slice-route-8`, `top-route-11`, `slice-x16-route-4` and `top-x16-route-3`.
-The sign-off command ran as a whole on the levels one at a time, with `--record`, which wrote their rows of `runs/signoff.csv`: `skb_slice` gave SIGNOFF PASS, and `skb_slice_x16` gave SIGNOFF PASS.
-The whole run of `skb_top` passed each of the 20 checks that it finished, but its timing audit, which five more checks wait on, had covered 627 of its 3,449 ports in its second pass of the functional mode after 101 minutes and was stopped; at that rate it needed about three more hours (`runs/release.rst`, Release 1.3).
-`skb_top_x16` has not had a sign-off run on this layout, and the rows of both tops in `runs/signoff.csv` are still those of release 1.2's layouts.
-Release 1.3 is therefore not signed off at the tops.
+The sign-off command ran as a whole on the levels one at a time, with `--record`, which wrote their rows of `runs/signoff.csv`: `skb_slice`, `skb_top` and `skb_slice_x16` each gave SIGNOFF PASS.
+The top's run took 180 minutes, most of it in the command's single-threaded constraint audit, so both tops' configurations now allow it five times the usual time-out (`patience = 5`, `runs/release.rst`, Release 1.3).
+`skb_top_x16` passed the 23 checks that do not wait on that audit in a run with `--only`, and has not had a whole run on this layout; its rows in `runs/signoff.csv` are still those of release 1.2's layout.
+Release 1.3 is therefore signed off at 8 lanes, and not yet at the derivative's top.
 The project's own checks ran on the layouts of both configurations (`make own-checks` and its x16 twin, with the unit benches run by the test command on a clean clone).
 The release bars (`make release`) have not been run on these layouts.
 The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires as part of every build; no earlier ECO or metal patch stands outside the build.
@@ -35,38 +35,38 @@ The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-8`, c043b8f |
-| top sign-off | SIGNOFF PASS | not complete: a whole run passed 20 checks (bench, gatesim, coverage, mutants, slack, ir, power, lvs, drc among them) and was stopped while its timing audit ran; `clocks`, `constrained`, `sdc`, `exceptions`, `routing` and `levels` not reached | `top-route-11`, c043b8f |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-route-11`, c043b8f |
 | core clock at SS, slice | 943 ps, setup and hold met | +10.3 ps setup at SS, +6.9 ps hold at FF | `slice-route-8` |
-| core clock at SS, top | 943 ps, setup and hold met | +11.4 ps setup at SS, +7.0 ps hold at FF, with the slices' views (slack check of the stopped run) | `top-route-11` |
+| core clock at SS, top | 943 ps, setup and hold met | +11.4 ps setup at SS, +7.0 ps hold at FF, with the slices' views | `top-route-11` |
 | flat timing across both levels | met at SS and FF in both modes | functional: +9.3 ps setup and +22.0 ps hold at SS, +253.7 and +6.9 ps at FF; shift: +741.7 and +22.0 ps at SS, +847.8 and +7.0 ps at FF | `make flat-timing`, `top-route-11` |
 | clock at port registers, flat | within 5% of the period (47.2 ps) of the mean | functional +33.0 ps at SS, +30.4 ps at FF; shift mode +33.1 and +33.4 ps (bar 500 ps) | `make flat-timing`, `top-route-11` |
-| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | sign-off bench, `slice-route-8` and the stopped `top-route-11` run |
+| sum rate (8 lanes) | at least 0.99 of one sum every 16/`LANES` cycles | 1.000 (1,024 sums in 2,047 cycles) | sign-off bench, `slice-route-8`, `top-route-11` |
 | refetch latency | at most 7 cycles | 7 cycles | unit benches `tests/unit`, 7d6aa43 |
 | cells a slice | about 26,000 (estimate) | 29,703 synthesized, 34,667 placed | `slice-route-8` |
 | top's own cells | about 17,000 (estimate) | 34,396 synthesized, 54,922 routed (taps and row ends aside) | `top-route-11` |
 | slice utilization | 52% | 51.0% | `slice-route-8` |
 | outline | top at most 134,500 um2, slice at most 23,500 um2 | 134,220 and 23,433 um2 | `top-route-11`, `slice-route-8` |
 | channels, outline | at most 12 um, about twice as wide as tall | 9.936 um, 2.14 (83 floorplan checks pass) | `make check-floorplan-routed`, `top-route-11` |
-| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.51% (VDD) and 1.52% (VSS) with each slice's current from its own run (ir check of the stopped run) | `slice-route-8`, `top-route-11` |
-| power at TT, workload | no target; an estimate, with 3.5 mW a 256x64 SRAM and 1 mW a top SRAM | slice 61.1 mW; the block's figure was not read from the stopped run (its power check passed) | `slice-route-8`, `top-route-11` |
-| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top coverage check passed; mutants 28 of 30 (control draw 15 of 20) | `slice-route-8`, `top-route-11` |
+| static IR drop | at most 3% a rail, both levels together | slice 0.29% fed at the top's M8 crossings (836 points a rail, matching the routed top); top 1.51% (VDD) and 1.52% (VSS) with each slice's current from its own run | `slice-route-8`, `top-route-11` |
+| power at TT, workload | no target; an estimate, with 3.5 mW a 256x64 SRAM and 1 mW a top SRAM | slice 61.1 mW, block 272.5 mW | `slice-route-8`, `top-route-11` |
+| bench coverage, mutants | 90% of lines and branches; mutants caught | slice run: 100% of lines and branches, mutants 100% (control draw 90%); top run: 99.5% of lines and 98.8% of branches, mutants 28 of 30 (control draw 15 of 20) | `slice-route-8`, `top-route-11` |
 | gate-level simulation | every bench run on the netlists | 22 of 22 slice runs; 24 of 24 top runs | `slice-route-8`, `top-route-11` |
 | banned cells, SLVT share | 0, at most 28% | 0; SLVT 1.2% and 3.0% of the slice (synthesized, routed), 4.8% and 7.9% of the top | `scripts/check_cells.py` |
 | scan shift, four-state check | chains shift, no unknown control output | 20 slice and 100 top chains, 64 bits past each; no unknown control output | `make scan-shift xcheck`, `top-route-11` |
 
 ## Targets and results, full-rate derivative (16 lanes)
 
-The derivative was laid out from the mended RTL and passes the project's own checks. The sign-off command has run on its slice, and not yet on its top.
-Rows from the flow's own reports say so; the sign-off figures of the release 1.2 layouts (`slice-x16-route-3`, `top-x16-route-2`, still in `runs/signoff.csv`) are not repeated here.
+The derivative was laid out from the mended RTL and passes the project's own checks. The sign-off command has run whole on its slice, and on its top only with `--only`, leaving out the five checks that wait on the constraint audit.
+Rows from that run or from the flow's own reports say so; the sign-off figures of the release 1.2 layouts (`slice-x16-route-3`, `top-x16-route-2`, still in `runs/signoff.csv`) are not repeated here.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-4`, c043b8f |
-| top sign-off | SIGNOFF PASS | not run on this layout | `top-x16-route-3`, c043b8f |
+| top sign-off | SIGNOFF PASS | not complete: 23 checks pass in a run with `--only` (bench, gatesim, coverage, mutants 28 of 30, slack, ir, power, lvs, drc, levels among them); `routing`, `clocks`, `sdc`, `constrained` and `exceptions` not run | `top-x16-route-3`, c043b8f |
 | sum rate, lanes | `sum_beats / window_cycles` at least 0.99; 16 lanes | 0.994 (1,024 sums in 1,030 cycles), lanes 16; bench, coverage and mutants pass | `make ci-bench-x16` (the sign-off bench alone), 7d6aa43 |
 | tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 7d6aa43 |
 | core clock at SS, slice | 943 ps, setup and hold met | +18.5 ps setup at SS, +6.2 ps hold at FF | `slice-x16-route-4` |
-| core clock at SS, top | 943 ps, setup and hold met | flow's final report: +9.9 ps setup at SS, +7.2 ps hold at FF, with the slices' views | `top-x16-route-3` |
+| core clock at SS, top | 943 ps, setup and hold met | +26.5 ps setup at SS, +7.2 ps hold at FF, with the slices' views (slack check of the `--only` run); IR 1.55% (VDD) and 1.47% (VSS) | `top-x16-route-3` |
 | flat timing across both levels | met at SS and FF in both modes | functional: +13.6 ps setup and +21.6 ps hold at SS, +232.4 and +7.2 ps at FF; shift: +715.8 and +21.6 ps at SS, +837.1 and +7.2 ps at FF | `make flat-timing-x16`, `top-x16-route-3` |
 | clock at port registers, flat | within 47.2 ps of the mean | functional +29.7 ps at SS, +23.3 ps at FF; shift mode +30.4 and +24.8 ps (bar 500 ps) | `make flat-timing-x16`, `top-x16-route-3` |
 | slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51% (flow's report) | `slice-x16-route-4` |
@@ -78,9 +78,9 @@ Rows from the flow's own reports say so; the sign-off figures of the release 1.2
 
 ## Status
 
-- 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) in one whole run on the final files of this build. The whole run of `skb_top` (`top-route-11`) passed the 20 checks that it finished and was stopped with its timing audit a fifth done, so the top is not signed off on the mended RTL. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
-- Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) in one whole run. `skb_top_x16` (`top-x16-route-3`) has had no sign-off run; the project's own checks pass on both levels, and the sign-off bench alone passes with coverage and mutants (`make ci-bench-x16`).
-- The sign-off command's timing audit of the 8-lane top, which is single-threaded, had passed every port once and 627 of 3,449 ports in its second pass of the functional mode after 101 minutes, at 3 to 20 ports a minute in that pass, where a whole top run took 70 to 86 minutes at release 1.2. The cause is not known (the machine is new, and the run began beside other work); the next run of each top needs about four hours or the cause found first.
+- 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) and at `skb_top` (`top-route-11`, 29 checks), each in one whole run on the final files of this build. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
+- Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) in one whole run. `skb_top_x16` (`top-x16-route-3`) has not had a whole run: 23 checks pass in a run with `--only`, and `routing`, `clocks`, `sdc`, `constrained` and `exceptions`, which wait on the three-hour constraint audit, are still to run. The project's own checks pass on both levels.
+- The sign-off command's constraint audit of a top runs on one thread and searches from each of its 3,449 ports twice; one search takes 1.1 to 2.1 s on this machine, so a whole top run takes about three hours (180 minutes for `skb_top`), against 70 to 86 minutes at release 1.2.
 - The test command `.ci/run` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME (132 min on seven cores at low priority beside the sign-off runs). It runs the benches of release 1.2's defects on that RTL, which fail there as they must, and the new benches pass in `ci-unit` at both lane counts.
 - `make handoff` has not been run on this build; the hand-off of release 1.2 (manifest commit 78a727c) holds release 1.2's RTL.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
