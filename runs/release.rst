@@ -89,6 +89,8 @@ In the second run the functional audit searched every port before the exceptions
    PASS  mutants      2 of 2 items passed                28 of 30 caught, control draw 15 of 20
    PASS  levels       1 of 1 items passed                on the run of skb_slice_x16 above
 
+Ten mutants outlived the top-level testbench in these runs' mutation checks; eight of them now fail checks of the unit benches, and two have none (``runs/survivors.rst``).
+
 The project's own checks on the final layouts (``make own-checks`` without its unit benches, which the test command ran):
 
 - cell check: no barred cell in the eight netlists; SLVT 1.2% and 3.0% of the 8-lane slice (synthesized, routed), 4.8% and 7.9% of its top; 1.3% and 3.2% of the x16 slice, 5.0% and 12.3% of its top.

@@ -140,6 +140,19 @@ head-spill-strict:
 tensor-change-fails:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh fails
 
+# SURVIVING MUTANTS OF THE TOP
+# Copies of the RTL with the top's mutants that outlived the top-level
+# testbench, each built at 8 and at 16 lanes, must fail the unit benches:
+# the look-ahead's search taking any state or never asking for its
+# descriptor, the decoder input gate of group 2 held open, and the LINK
+# step's compare with bit 4 of the closed count inverted. The mutant of the
+# settle count is left out, because from reset it counts 2, 3, 0 where the
+# RTL counts 2, 1, 0, and only a count of zero is read.
+.PHONY: survivors-top-fails
+survivors-top-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh survivors
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_head_spill.sh survivors
+
 # DEFECTS OF RELEASE 1.2
 # Each bench must fail on the RTL of release 1.2, taken from git: a segment
 # in two chains after a head spill and a victim claimed during a prefetch,
@@ -164,3 +177,14 @@ formal:
 
 formal-fails:
 	tests/formal/run.sh fails $(abspath $(BUILD))/formal_fails
+
+# SURVIVING MUTANTS OF THE SLICE
+# Copies of the RTL with one change each, which the top-level testbench
+# passed, must fail a unit bench with the message of the check that
+# catches them. A copy that leaves place 1 of the unpacker window
+# unclocked when a pad enters it is not among them, because no group ever
+# reads a pad and the window's other places and controls are unchanged.
+.PHONY: survivors-slice-fails
+survivors-slice-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch.sh survivors
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh survivors

@@ -262,6 +262,8 @@ module head_spill_tb;
   logic [3:0]  writer_holds_none;
   logic [3:0]  packer_refused;
   logic [3:0]  slice_space;
+  logic        spill_linking;             // the spill engine's LINK step, phase 5
+  logic [6:0]  spill_closed;              // closed segments in the spilling slice
 
   assign spill_free = dut.u_residency_control.spill_free_valid;
   assign spill_free_slice = dut.u_residency_control.spill_free_slice;
@@ -272,6 +274,8 @@ module head_spill_tb;
   assign writer_take = dut.u_residency_control.writer_take;
   assign writer_take_segment = dut.u_residency_control.alloc_id;
   assign slice_space = dut.u_stream_control.enc_space;
+  assign spill_linking = dut.u_residency_control.u_spill.phase == 3'd5;
+  assign spill_closed = dut.u_residency_control.u_spill.closed_here;
 
   for (genvar k = 0; k < 4; k++) begin : g_probe
     assign writer_holds_none[k] = dut.u_residency_control.u_writer.g_slice[k].outstanding == 2'd0;
@@ -310,6 +314,12 @@ module head_spill_tb;
   int flits = 0;
   int late_flits = 0;                     // flits without a credit in their own cycle
   int stray_credits = 0;                  // credits in a cycle without a flit, after the grant
+
+  // LINK STEPS
+  // The LINK step skips its entry read only when the slice holds a single closed segment. The full run
+  // must also see 17 closed segments there, a count that differs from 1 in bit 4 alone.
+  int link_counts[int];
+  bit linking = 0;
 
   int failures = 0;
 
@@ -490,6 +500,14 @@ module head_spill_tb;
       end else if (empty_grants[k].valid && packer_refused[k] === 1'b1)
         empty_grants[k].refusals++;
     end
+
+    if (spill_linking === 1'b1 && !linking) begin
+      if (link_counts.exists(int'(spill_closed)))
+        link_counts[int'(spill_closed)]++;
+      else
+        link_counts[int'(spill_closed)] = 1;
+    end
+    linking = spill_linking === 1'b1;
 
     // waits in mid-tensor
     if (writing) begin
@@ -751,6 +769,7 @@ module head_spill_tb;
   initial begin
     string only;
     string cases[$];
+    string counts;
     logic [31:0] value;
     bit done;
 
@@ -781,6 +800,13 @@ module head_spill_tb;
 
     foreach (cases[i])
       run_case(cases[i]);
+
+    counts = "";
+    foreach (link_counts[closed])
+      counts = {counts, $sformatf(" %0d:%0d", closed, link_counts[closed])};
+    $display("head spill: closed segments in the slice at the LINK steps (segments:steps)%s", counts);
+    if (only == "" && !link_counts.exists(17))
+      fail("no LINK step found 17 closed segments in its slice");
 
     $display("head spill: %0d cycles", cycle);
     $display("head spill: %0d flits, %0d without a credit in their own cycle, %0d credits without a flit",

@@ -66,6 +66,7 @@ module read_path_tb;
   int ready_percent = 100;     // chance that the NPU takes a sum
   int bubble_percent = 0;      // chance of an empty decoder FIFO
   int handover_percent = 100;  // chance that a free segment slot is used
+  int held_tensor = -1;        // its later segments wait for the hand-over
 
   // RECORDS
   typedef struct {
@@ -288,6 +289,7 @@ module read_path_tb;
       rseg_valid <= 1'b0;
       if (segment_queue.size() != 0
           && handed_ids.size() < 2
+          && !(segment_queue[0].tensor == held_tensor && tensors[held_tensor].first_segment >= 0)
           && $urandom_range(0, 99) < handover_percent) begin
         segment_t record;
         int       id;
@@ -446,6 +448,9 @@ module read_path_tb;
     int  run_groups;
     real run_rate;
     int  window_loss;
+    int  held_start;
+    int  held_taken;
+    int  held_expected;
 
     worst_latency = 0;
     worst_turnaround = 0;
@@ -528,6 +533,29 @@ module read_path_tb;
       add_tensor($sformatf("short_%0d", index), index % 5, groups, decoder_groups, 0, 0);
     end
     run_until_drained(40000);
+
+    // SECOND SEGMENT HELD BACK
+    // Two real lines are enough for a group, so every dense group that
+    // starts ahead of the last of the eight lines on hand is taken before
+    // the rest of the tensor is handed over.
+    ready_percent = 100;
+    bubble_percent = 0;
+    handover_percent = 100;
+    held_tensor = tensors.size();
+    add_tensor("held_back", 0, 30, 30, 0, 0);
+    held_start = cycle;
+    while (cycle - held_start < 100) @(posedge clk);
+    held_taken = popped - tensors[held_tensor].first_group;
+    held_expected = 0;
+    for (int first_byte = 0; first_byte < 7 * 32; first_byte += 18) held_expected++;
+    $display("FIGURE groups_taken_held_back %0d", held_taken);
+    if (held_taken != held_expected) begin
+      $error("held hand-over: %0d groups taken on the first segment's 8 lines, expected %0d", held_taken,
+             held_expected);
+      errors++;
+    end
+    held_tensor = -1;
+    run_until_drained(2000);
 
     foreach (tensors[index]) begin
       // Stalls from back-pressure lengthen the refetch, and a tensor read

@@ -4,23 +4,23 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}/slice_traffic
 mode=pass
-if [ "$1" = fails ]; then
-  mode=fails
+if [ "$1" = fails ] || [ "$1" = survivors ]; then
+  mode=$1
   shift
 fi
 
-sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-  "$root/designs/skb_slice.json" "$root")
-
-# $1 lane count
+# $1 lane count, $2 folder, $3 root of the rtl/ tree
 build_bench() {
-  mkdir -p "$build/lanes$1"
+  folder=${2:-$build/lanes$1}
+  sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+    "$root/designs/skb_slice.json" "${3:-$root}")
+  mkdir -p "$folder"
   verilator --binary --timing -Wno-fatal -j 2 --assert \
     -DSKB_LANES=$1 --top-module slice_traffic_tb \
-    --Mdir "$build/lanes$1" -o slice_traffic_tb \
+    --Mdir "$folder" -o slice_traffic_tb \
     "$root"/tb/models/*.sv $sources \
-    "$root/tests/unit/slice_traffic_tb.sv" > "$build/lanes$1/build.log" 2>&1 \
-    || { cat "$build/lanes$1/build.log"; exit 1; }
+    "$root/tests/unit/slice_traffic_tb.sv" > "$folder/build.log" 2>&1 \
+    || { cat "$folder/build.log"; exit 1; }
 }
 
 # PASSING RUNS
@@ -36,6 +36,40 @@ if [ $mode = pass ]; then
       exit 1
     fi
   done
+  exit 0
+fi
+
+# SURVIVING MUTANTS
+# A copy of the RTL that clocks bank 0's read registers in every cycle.
+# They load zero outside a read, which they hold anyway, so the sums and
+# spill lines stay right and only the count of their clock edges shows it.
+if [ $mode = survivors ]; then
+  work="$build/survivors/read_clock_always"
+  rm -rf "$work"
+  mkdir -p "$work"
+  cp -r "$root/rtl" "$work/"
+  cp "$work/rtl/slice/bank_control.sv" "$work/original.sv"
+  sed -i "s/\.enable      (bank_read_d1\[bank\] || /.enable      (((bank == 0) ? 1'b1 : bank_read_d1[bank]) || /" \
+    "$work/rtl/slice/bank_control.sv"
+  diff "$work/original.sv" "$work/rtl/slice/bank_control.sv" > "$work/change.diff" || true
+  cat "$work/change.diff"
+  if [ "$(grep -c '^>' "$work/change.diff")" -ne 1 ]; then
+    echo "the change read_clock_always should change one line of slice/bank_control.sv"
+    exit 1
+  fi
+  message="bank 0 read registers clocked [0-9]* times, expected"
+  for lanes in 16 8; do
+    build_bench $lanes "$work/lanes$lanes" "$work"
+    log="$work/lanes$lanes/run.log"
+    status=0
+    "$work/lanes$lanes/slice_traffic_tb" +verilator+seed+1 +verilator+error+limit+100 > "$log" 2>&1 || status=$?
+    if [ $status -eq 0 ] || ! grep -q "$message" "$log"; then
+      echo "slice traffic bench did not fail with read_clock_always at $lanes lanes (exit $status), see $log"
+      exit 1
+    fi
+    grep -m 1 "$message" "$log"
+  done
+  echo "slice traffic bench fails on the changed copy, as it must"
   exit 0
 fi
 

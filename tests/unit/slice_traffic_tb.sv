@@ -782,6 +782,38 @@ module slice_traffic_tb;
     end
   end
 
+  // READ REGISTER CLOCKS
+  // The ports cannot show an extra edge on a bank's read registers, which
+  // hold zero outside a read, so the edges are counted here. Each bank's
+  // registers are clocked in the two cycles after a read of the bank, once
+  // to take the data and once to clear it, and in no other cycle.
+  int         read_clock_edges [2] = '{0, 0};
+  int         read_clock_expected [2] = '{0, 0};
+  logic [1:0] bank_read_before [2];     // the bank was read one and two cycles ago
+
+  always @(posedge dut.u_banks.g_bank[0].read_clk) begin
+    if (dut.u_banks.rst_n) read_clock_edges[0]++;
+  end
+
+  always @(posedge dut.u_banks.g_bank[1].read_clk) begin
+    if (dut.u_banks.rst_n) read_clock_edges[1]++;
+  end
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bit read_now;
+
+      read_now = (dut.u_banks.rd_req_valid && dut.u_banks.rd_req_line[0] == bank[0])
+                 || (dut.u_banks.spill_accept && dut.u_banks.spill_line[0] == bank[0]);
+      if (!dut.u_banks.rst_n) begin
+        bank_read_before[bank] = 2'b00;
+      end else begin
+        if (bank_read_before[bank] != 2'b00) read_clock_expected[bank]++;
+        bank_read_before[bank] = {bank_read_before[bank][0], read_now};
+      end
+    end
+  end
+
   always @(posedge clk) cycle <= cycle + 1;
 
   // RUN
@@ -979,6 +1011,7 @@ module slice_traffic_tb;
     $display("FIGURE lines_refetched %0d", refetch_lines);
     $display("FIGURE lines_spilled %0d", spill_lines);
     $display("FIGURE segments_freed %0d", segments_freed);
+    $display("FIGURE read_clock_edges %0d %0d", read_clock_edges[0], read_clock_edges[1]);
 
     // CHECKS
     if (sum_rate < 0.99 * sum_goal) begin
@@ -1005,6 +1038,13 @@ module slice_traffic_tb;
       $error("the window lacked a kind of traffic: %0d packed, %0d refetched, %0d spilled lines",
              window_packed_lines, window_refetch_lines, window_spill_lines);
       errors++;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (read_clock_edges[bank] != read_clock_expected[bank]) begin
+        $error("bank %0d read registers clocked %0d times, expected %0d in the two cycles after each read", bank,
+               read_clock_edges[bank], read_clock_expected[bank]);
+        errors++;
+      end
     end
     if (expansion_tensor.size() != 0) begin
       $error("%0d groups never seen expanded", expansion_tensor.size());

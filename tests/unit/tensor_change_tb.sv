@@ -304,6 +304,57 @@ module tensor_change_tb;
     end
   end
 
+  // STREAM CLOCK GATES
+  // A spare load of an input register reaches no port, so the gated clocks of the input and spine
+  // registers are counted inside the top against the loads that the ports ask for, and every edge while
+  // the stream logic is in reset.
+  bit enc_took = 0;
+  bit dec_took = 0;
+  bit stream_reset;
+
+  assign stream_reset = dut.u_stream_control.rst_n !== 1'b1;
+
+  always @(posedge clk) begin
+    enc_took <= enc_valid === 1'b1 && enc_ready === 1'b1;
+    dec_took <= dec_valid === 1'b1 && dec_ready === 1'b1;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_gate_count
+    int edges[4] = '{default: 0};         // encoder input, decoder input, encoder spine, decoder spine
+    int loads[4] = '{default: 0};
+    bit reported[4] = '{default: 0};
+    string names[4] = '{"encoder input", "decoder input", "encoder spine", "decoder spine"};
+
+    always @(posedge dut.u_stream_control.g_group[k].enc_input_clk)
+      edges[0]++;
+
+    always @(posedge dut.u_stream_control.g_group[k].dec_input_clk)
+      edges[1]++;
+
+    always @(posedge dut.u_stream_control.g_group[k].enc_spine_clk)
+      edges[2]++;
+
+    always @(posedge dut.u_stream_control.g_group[k].dec_spine_clk)
+      edges[3]++;
+
+    always @(posedge clk) begin
+      loads[0] += int'(stream_reset || enc_ready === 1'b1);
+      loads[1] += int'(stream_reset || dec_ready === 1'b1);
+      loads[2] += int'(stream_reset || enc_took);
+      loads[3] += int'(stream_reset || dec_took);
+    end
+
+    always @(negedge clk) begin
+      for (int g = 0; g < 4; g++) begin
+        if (edges[g] != loads[g] && !reported[g]) begin
+          reported[g] = 1;
+          fail($sformatf("group %0d %s register clocked %0d times by cycle %0d, for %0d loads", k, names[g],
+                         edges[g], cycle, loads[g]));
+        end
+      end
+    end
+  end
+
   // SCENARIO HELPERS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -696,6 +747,9 @@ module tensor_change_tb;
       gaps = {gaps, $sformatf(" %0d", sum_gaps[i])};
     $display("tensor change: cycles without a sum at the look-ahead changes:%s%s", gaps,
              lanes == 16 ? $sformatf(" (limit %0d)", SUM_GAP_LIMIT) : " (not bounded at 8 lanes)");
+    $display("tensor change: %0d edges of the 16 stream clock gates in %0d cycles",
+             g_gate_count[0].edges.sum() + g_gate_count[1].edges.sum() + g_gate_count[2].edges.sum()
+             + g_gate_count[3].edges.sum(), cycle);
     if (error_count != 0)
       fail($sformatf("%0d errors from the DMA model or the register host", error_count));
 

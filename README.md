@@ -97,6 +97,7 @@ Open items and known weaknesses:
 - The early-end case of `tests/unit/run_read_ends.sh` showed the release 1.2 defect only at 16 lanes, and only in a few of its 16 rounds; at 8 lanes it is judged but did not show the defect.
 - A demand refetch that wants a segment still makes the writer read as short in that slice, and so can claim a victim or start a head spill while the slice has free segments (the interface allows a demand refetch to evict).
 - The head spill's race of `tests/unit/run_residency_race.sh` is met in one pinned run a lane count (seed 2 at 8 lanes, the second run from seed 1 at 16), because its window depends on the whole history of the run.
+- Ten mutants outlived the top-level testbench in the mutation checks of release 1.3. Eight now fail a unit bench (`make survivors-top-fails survivors-slice-fails`), three of them only by a count of gated clock edges inside the design; the settle counter's and the unpacker pad-load mutants have no check, the first being equal from reset and the second reaching no output (`runs/survivors.rst`).
 - The DRC deck runs on a fifth of each top's windows (281 of 1,404 at 8 lanes), as in every top run.
 
 ## Building
@@ -107,7 +108,7 @@ Everything that names the four design tools is in `tools/`.
 
 | command | result |
 |---|---|
-| `.ci/run` | the test command: model and unit tests, proofs, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks, and the benches of release 1.2's defects on that RTL, which must fail |
+| `.ci/run` | the test command: model and unit tests, proofs, bench with coverage and mutants, slice flow through placement, equivalence, early sign-off of both levels, floorplan, X and scan checks, the benches of release 1.2's defects on that RTL, and copies of the RTL with the mutants that outlived the testbench, all of which must fail |
 | `make synth` | synthesized netlists of both levels |
 | `make slice-gds slice-views` | routed slice, its GDS, LEF and Liberty views |
 | `make top-gds` | routed top and its GDS |
