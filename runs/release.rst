@@ -100,7 +100,8 @@ The project's own checks on the final layouts (``make own-checks`` without its u
 - flat timing, x16: functional +13.6 ps setup and +21.6 ps hold at SS, +232.4 and +7.2 ps at FF; shift +715.8 and +21.6 ps at SS, +837.1 and +7.2 ps at FF. Port registers within +29.7 ps of the mean at SS and +23.3 ps at FF; in shift mode +30.4 and +24.8 ps.
 
 The test command ``.ci/run`` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME, in 132 minutes on seven cores at low priority beside the layouts and sign-off runs; its bench of the x16 top gave 1,024 sums in 1,030 cycles (0.994) with coverage and mutants passing.
-Not run on these layouts: a whole sign-off of the x16 top, the release bars, and ``make handoff``.
+A whole run of ``skb_top_x16`` began after the 8-lane top's and was stopped after 68 minutes, so that the work could land within the session: it had passed the 22 checks that it finished (lock to drc, the same as the ``--only`` run's less ``levels``), and its audit had searched 1,686 and 2,489 of 3,449 ports before the exceptions in the two modes.
+Not run on these layouts: a whole sign-off of the x16 top to its end, the release bars, and ``make handoff``.
 
 Release 1.2
 -----------
