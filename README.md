@@ -81,7 +81,7 @@ Rows from that run or from the flow's own reports say so; the sign-off figures o
 - 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) and at `skb_top` (`top-route-11`, 29 checks), each in one whole run on the final files of this build. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
 - Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) in one whole run. `skb_top_x16` (`top-x16-route-3`) has not had a whole run: 23 checks pass in a run with `--only`, and `routing`, `clocks`, `sdc`, `constrained` and `exceptions`, which wait on the three-hour constraint audit, are still to run. A whole run was started after the 8-lane top's and stopped after 68 minutes, before its audit ended, so that this work could land. The project's own checks pass on both levels.
 - The sign-off command's constraint audit of a top runs on one thread and searches from each of its 3,449 ports twice; one search takes 1.1 to 2.1 s on this machine, so a whole top run takes about three hours (180 minutes for `skb_top`), against 70 to 86 minutes at release 1.2.
-- The test command `.ci/run` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME (132 min on seven cores at low priority beside the sign-off runs). It runs the benches of release 1.2's defects on that RTL, which fail there as they must, and the new benches pass in `ci-unit` at both lane counts.
+- The test command `.ci/run` ran on a clean clone of 3de2f0b with an empty HOME and passed each of the 23 of its 26 steps that ended before this was written, the mutant copies (`survivors-top-fails`, `survivors-slice-fails`) and both sign-off benches with coverage and mutants among them; `ci-early-slice-x16`, `ci-early-top-x16` and `xcheck-x16` were still to run, and `ci-early-top-x16` had passed on its own on the same configuration. It runs the benches of release 1.2's defects on that RTL, which fail there as they must.
 - `make handoff` has not been run on this build; the hand-off of release 1.2 (manifest commit 78a727c) holds release 1.2's RTL.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
