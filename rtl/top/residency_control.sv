@@ -413,10 +413,14 @@ module residency_control (
 
   // FREE SEGMENTS
   // A demand refetch comes first, then the writer, which leaves the
-  // segments reserved by a prefetch.
+  // segments reserved by a prefetch. A demand refetch that wants a segment
+  // in the slice keeps one more back from the writer; the writer has room,
+  // and so is not short, while a segment remains beyond both. A grant that
+  // the refetch takes in the same cycle only delays the writer's.
   for (genvar k = 0; k < 4; k++) begin : g_allocation
-    assign writer_room[k] = alloc_ready[k] && !refetch_wants[k]
-                            && segment_free[7*k +: 7] > reserved[7*k +: 7];
+    assign writer_room[k] = alloc_ready[k]
+                            && {1'b0, segment_free[7*k +: 7]}
+                               > {1'b0, reserved[7*k +: 7]} + 8'(refetch_wants[k]);
     assign writer_allowed[k] = writer_room[k] && !refetch_take[k];
 
     // A grant that a slice holds past the end of a tensor has no data,
