@@ -186,6 +186,7 @@ ci-unit: slice-traffic-fails
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_tensor_change.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_slice_traffic.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_residency_race.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch_room.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_read_ends.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_reset_meet.sh
 

@@ -168,6 +168,17 @@ read-ends-fails:
 reset-meet-fails:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_reset_meet.sh fails
 
+# NEEDLESS EVICTION DURING A DEMAND REFETCH
+# A demand refetch that streams while small tensors are written into a
+# nearly empty store must evict nothing. The RTL of 7b9acac, taken from
+# git, spills RESIDENT tags then at both lane counts.
+.PHONY: refetch-room refetch-room-fails
+refetch-room:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch_room.sh
+
+refetch-room-fails:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run_refetch_room.sh fails
+
 # PROOFS OF THE REVIEW FINDINGS
 # The findings M1 to M3 are proved on the RTL of the freeze, taken from git,
 # and the assertions that replaced their dead logic on the RTL as it is.
