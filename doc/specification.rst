@@ -164,6 +164,8 @@ Otherwise the tag stays ``SPILLED``, and no prefetch of any tag starts until a s
 So a demand refetch never waits behind a prefetch for longer than the prefetch's own transfer.
 
 Priorities for free segments, highest first: a demand refetch, the writer, a prefetch.
+A demand refetch that waits for a segment in a slice holds one free segment back from the writer there.
+The writer is short of segments only when no free segment is left beyond that one and those that a prefetch has reserved, so no victim is claimed while a slice has free segments for both.
 A grant that a slice holds past the end of its tensor holds no data, so the ``FREE`` register counts it as free.
 Segments that a running prefetch has reserved also count as free in ``FREE`` until it takes each one.
 The prefetch counts the free segments without the grants that the writer holds, including those that ``FREE`` counts as free.
