@@ -3,6 +3,7 @@ Surviving mutants of release 1.3
 
 The sign-off mutation checks of release 1.3 passed at all four levels, but ten mutants outlived the top-level testbench in at least one of them.
 The runs are ``top-route-11`` and ``slice-route-8`` (whole runs) and ``top-x16-route-3`` (``--only``) and ``slice-x16-route-4`` (whole run), all on the RTL of c043b8f.
+The mutation check of the 8-lane top's next run, ``top-route-12`` on the RTL of 75862fc, left one more (S6).
 The top-level testbench is held, so we gave each survivor a check in the unit benches and a copy of the RTL with exactly that change, which the check must fail.
 ``make survivors-top-fails survivors-slice-fails`` builds and runs the copies, and the test command runs both targets.
 The pass runs of the extended benches are part of ``make ci-unit``.
@@ -32,14 +33,25 @@ S3     ``line_unpacker.sv:248`` place 1's load by    both tops      none (below)
        a pad stuck at 0
 S4     ``bank_control.sv:118`` bank 0's read gate    both slices    ``slice_traffic_tb``: bank 0's read registers are clocked
        held open                                                  every cycle, not in the two after each read
-S5     ``line_unpacker.sv:113`` start term of group  both slices    ``read_path_tb``: refetch latency 9 cycles, over the limit
-       ready stuck at 0                                           of 7
+S5     ``line_unpacker.sv:113`` start term of      both slices    ``read_path_tb``: refetch latency 9 cycles, over the limit
+       group ready stuck at 0                                     of 7
+S6     ``line_unpacker.sv:120`` ``closing``        8-lane top     ``read_path_tb``, new case: a tensor handed over in a
+       inverted in ``hold``                                       stall with the window empty overruns the line buffer, and
+                                                                  all 40 of its sums are wrong
 =====  ==========================================  =============  ===========================================================
 
 Each copy is caught at 8 and at 16 lanes, S1 at 8 alone.
 T2 was already caught at 8 lanes by the testbench's ``oversize`` case, whose head spill meets 17 closed segments in a slice; at 16 lanes it does not.
 The unit bench's ``reading`` cases meet 17 closed segments at a LINK step at both lane counts, and ``head_spill_tb`` now fails if no LINK step of a full run sees 17, so that the case cannot drift away unnoticed.
 A copy of the bench that asks for 18, which no run meets, failed with ``no LINK step found 18 closed segments in its slice``.
+
+S6 keeps lines out of the unpacker window in every stall that is not a close, and lets the next tensor's lines in while a close waits on a stall.
+The read sequencer counts on the window taking lines during a stall, so a tensor handed over in a stall with an empty window gets six lines for a three-line buffer, whose count wraps.
+The RTL's assertion ``held_while_closing`` reads the changed ``hold``, so on the copy it checks the changed rule and fires only where a pad is loaded in a stall, as in some runs of ``read_ends_tb``, ``refetch_room_tb`` and ``read_path_tb``.
+``buffer_room`` fires on the overrun.
+The random back-pressure phase of ``read_path_tb`` already failed on the copy with its default seed, but at 8 lanes it passed from seeds 1, 2 and 5 of 1 to 5, so the new case sets up the stall itself.
+Its second half hands the next tensor over while a close waits on a stall, and fails with 2 wrong sums on a copy with ``hold`` tied to 0, at both lane counts.
+Of the other unit benches, ``read_ends_tb``, ``refetch_room_tb`` and ``residency_race_tb`` also failed on the S6 copy at both lane counts, and ``slice_traffic_tb``, ``tensor_change_tb``, ``head_spill_tb`` and ``reset_meet_tb`` passed.
 
 T3, S1 and S4 change only clock-gate enables, and their registers load the same values either way, so the ports cannot show them.
 Their checks count the gated clocks' rising edges inside the design against the loads that the ports ask for.
@@ -56,3 +68,4 @@ Times
 -----
 
 ``survivors-top-fails`` took 407 to 503 s and ``survivors-slice-fails`` 488 s on two cores each, almost all of it in building the fifteen copies.
+With S6's two copies added, ``survivors-slice-fails`` took 820 s on two cores of a machine busy with other runs.

@@ -67,6 +67,10 @@ module read_path_tb;
   int bubble_percent = 0;      // chance of an empty decoder FIFO
   int handover_percent = 100;  // chance that a free segment slot is used
   int held_tensor = -1;        // its later segments wait for the hand-over
+  int blocked_tensor = -1;     // none of its segments is handed over
+  int gated_group = -1;        // decoder group kept out of the FIFO
+  bit npu_paused = 1'b0;       // the NPU takes no sum
+  bit unit_scale = 1'b0;       // scale 1 and shift 0, so that every skip byte shows
 
   // RECORDS
   typedef struct {
@@ -117,6 +121,7 @@ module read_path_tb;
   int             current_run = -1;
   int             segments_freed = 0;
   int             sums_checked = 0;
+  int             wrong_sums = 0;
 
   // REFERENCE
   function automatic logic [7:0] requantize(logic [7:0] skip, logic [7:0] activation,
@@ -162,6 +167,10 @@ module read_path_tb;
 
     scale = 8'($urandom_range(0, 255));
     shift = 4'($urandom_range(0, 15));
+    if (unit_scale) begin
+      scale = 8'd1;
+      shift = 4'd0;
+    end
 
     for (int group = 0; group < stored_groups; group++) begin
       logic [127:0] bytes;
@@ -290,6 +299,7 @@ module read_path_tb;
       if (segment_queue.size() != 0
           && handed_ids.size() < 2
           && !(segment_queue[0].tensor == held_tensor && tensors[held_tensor].first_segment >= 0)
+          && segment_queue[0].tensor != blocked_tensor
           && $urandom_range(0, 99) < handover_percent) begin
         segment_t record;
         int       id;
@@ -313,6 +323,7 @@ module read_path_tb;
 
   // DECODER FIFO
   int popped = 0;
+  int offered = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -331,10 +342,11 @@ module read_path_tb;
         popped++;
       end
       if (!dec_fifo_valid || dec_fifo_pop) begin
-        if (decoder_queue.size() != 0 && $urandom_range(0, 99) >= bubble_percent) begin
+        if (decoder_queue.size() != 0 && $urandom_range(0, 99) >= bubble_percent && offered != gated_group) begin
           decoder_group_t entry;
 
           entry = decoder_queue.pop_front();
+          offered++;
           dec_fifo_valid <= 1'b1;
           dec_fifo_data <= entry.data;
           dec_fifo_last <= entry.last;
@@ -357,7 +369,7 @@ module read_path_tb;
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= $urandom_range(0, 99) < ready_percent;
+      ready <= $urandom_range(0, 99) < ready_percent && !npu_paused;
       if (sum_pop) begin
         sum_t expected;
 
@@ -376,6 +388,7 @@ module read_path_tb;
             $error("sum %0d: got %h last %b, expected %h last %b", sums_checked,
                    sum_data, sum_last, expected.data, expected.last);
             errors++;
+            wrong_sums++;
           end
           sums_checked++;
         end
@@ -435,6 +448,64 @@ module read_path_tb;
     if (cycle - start >= limit) begin
       $error("no progress after %0d cycles: %0d sums and %0d segments left", limit,
              expected_sums.size(), segment_queue.size() + handed_ids.size());
+      errors++;
+    end
+  endtask
+
+  // The NPU stops taking sums, and the next tensor is handed over once the
+  // read pipeline stalls. The front tensor has either closed before the
+  // stall, so the window is empty, or its last group is kept back until
+  // the stall, so that its close waits on it. Only the sums show whether
+  // the next tensor's lines entered the window when they should.
+  task automatic stalled_handover(bit close_waits);
+    string name;
+    int    front;
+    int    front_popped;
+    int    wrong_before;
+
+    name = close_waits ? "close waiting" : "window empty";
+    wrong_before = wrong_sums;
+    npu_paused = 1'b1;
+    unit_scale = 1'b1;
+    front = tensors.size();
+    if (close_waits) begin
+      add_tensor("stall_close_front", 1, 4, 4, 0, 0);
+      gated_group = tensors[front].first_group + 3;
+    end else begin
+      add_tensor("stall_empty_front", 0, 2, 2, 0, 0);
+    end
+    add_tensor("stall_next", 0, 40, 40, 0, 0);
+    unit_scale = 1'b0;
+    blocked_tensor = front + 1;
+
+    // stall behind the front tensor
+    repeat (40) @(posedge clk);
+    front_popped = popped - tensors[front].first_group;
+    if (!dut.stall || front_popped != tensors[front].groups - int'(close_waits)) begin
+      $error("hand-over in a stall, %s: no stall set up, %0d front groups taken", name, front_popped);
+      errors++;
+    end
+    if (close_waits) begin
+      gated_group = -1;
+      repeat (10) @(posedge clk);
+      if (popped != tensors[front + 1].first_group - 1) begin
+        $error("hand-over in a stall, %s: the front tensor's last group was taken", name);
+        errors++;
+      end
+    end
+
+    // hand-over during the stall
+    blocked_tensor = -1;
+    repeat (40) @(posedge clk);
+    if (!dut.stall) begin
+      $error("hand-over in a stall, %s: the stall ended early", name);
+      errors++;
+    end
+    npu_paused = 1'b0;
+    run_until_drained(2000);
+    if (wrong_sums != wrong_before || expected_sums.size() != 0) begin
+      $error("hand-over in a stall, %s: %0d wrong sums, %0d missing", name, wrong_sums - wrong_before,
+             expected_sums.size());
       errors++;
     end
   endtask
@@ -508,6 +579,10 @@ module read_path_tb;
     add_tensor("early_end_last", 1, 60, 59, 0, 0);
     add_tensor("line_exact", 0, 16, 16, 0, 0);
     run_until_drained(20000);
+
+    // next tensor handed over in a stall
+    stalled_handover(0);
+    stalled_handover(1);
 
     // ends, empty tags and back-pressure
     ready_percent = 55;

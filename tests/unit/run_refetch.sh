@@ -84,6 +84,13 @@ survivors)
     "s/| (start & (window_count != 2'd0))/| 1'b0/" "16 8" \
     "refetch latency .* is over the limit of 7"
 
+  # LINES KEPT OUT OF THE WINDOW IN A STALL
+  # The sequencer counts on the window taking lines during a stall, so a
+  # tensor handed over in one overruns the line buffer.
+  run_mutant stall_hold_inverted slice/line_unpacker.sv \
+    "s/assign hold = closing & stall;/assign hold = ~closing \& stall;/" "16 8" \
+    "hand-over in a stall, window empty: [0-9]* wrong sums"
+
   echo "the read path bench fails on every changed copy, as it must"
   ;;
 esac
