@@ -6,6 +6,7 @@ module residency_race_tb;
   localparam int SCAN_CHAINS = skb_sizes::TOP_SCAN_CHAINS + 4 * skb_sizes::SLICE_SCAN_CHAINS;
   localparam int STEP_LIMIT = 60000;
   localparam int ENC_STALL_LIMIT = 20000;
+  localparam int RELEASE_SPAN = 48;       // delays of the held encoder beat that the runs sweep
 
   // CLOCKS AND RESETS
   logic clk = 0;
@@ -162,9 +163,10 @@ module residency_race_tb;
   Tensor writer;
   int enc_index = 0;
   int enc_stall = 0;
+  int enc_held = -1;                      // beat not offered until released, -1 for none
 
   function automatic void step_encoder();
-    enc_valid = writer != null && enc_index < writer.beat_count();
+    enc_valid = writer != null && enc_index < writer.beat_count() && enc_index != enc_held;
     if (!enc_valid)
       return;
     enc_data = writer.beats[enc_index];
@@ -188,6 +190,7 @@ module residency_race_tb;
   ReadJob dec_job;
   int dec_index = 0;
   int sum_percent = 100;                  // chance of sum_ready in a cycle
+  int dec_allowed = -1;                   // beats of the tensor that may be offered, -1 for all
   beat_t expected_data[$];
   bit expected_last[$];
   ReadJob expected_job[$];
@@ -202,8 +205,8 @@ module residency_race_tb;
       if (dec_job.source != null)
         dec_job.source.read_offered = 1;
     end
-    dec_valid = dec_job != null;
-    if (dec_job == null)
+    dec_valid = dec_job != null && (dec_allowed < 0 || dec_index < dec_allowed);
+    if (!dec_valid)
       return;
     dec_tag = dec_job.tag;
     dec_data = dec_job.dec_beats[dec_index];
@@ -294,6 +297,7 @@ module residency_race_tb;
   logic [23:0] read_free_segment;
   logic [3:0]  slice_close;
   logic [27:0] writer_closed;
+  logic        head_begin;
   logic [3:0]  writer_full;               // the writer holds two grants in the slice
 
   assign writer_take = dut.u_residency_control.writer_take;
@@ -309,6 +313,7 @@ module residency_race_tb;
   assign read_free_segment = dut.rfree_id;
   assign slice_close = dut.u_residency_control.wclose_valid;
   assign writer_closed = dut.u_residency_control.writer_closed;
+  assign head_begin = dut.u_residency_control.u_writer.head_begin;
 
   for (genvar k = 0; k < 4; k++) begin : g_probe
     assign writer_full[k] = dut.u_residency_control.u_writer.g_slice[k].outstanding == 2'd2;
@@ -316,6 +321,11 @@ module residency_race_tb;
 
   int owner_errors = 0;
   int race_windows = 0;                   // head spill frees the slice's one closed segment as it closes another
+  int lone_free_cycle = -1;               // first such free of the run, with or without a close
+  int lone_free_slice = 0;
+  int head_starts = 0;
+  int read_frees[4];
+  int close_cycles[4][$];
   int take_windows = 0;                   // refetch take in a slice while the writer waits for a grant there
   bit writing = 0;
   bit trace = 0;                          // print every spill free, from the plusarg trace_frees
@@ -349,14 +359,24 @@ module residency_race_tb;
                  slice_close[spill_free_slice], writer_full[spill_free_slice]);
       if (slice_close[spill_free_slice] === 1'b1 && writer_closed[7*spill_free_slice +: 7] == 7'd1)
         race_windows++;
+      if (spill_tag == writer_tag && writer_closed[7*spill_free_slice +: 7] == 7'd1 && lone_free_cycle < 0) begin
+        lone_free_cycle = cycle;
+        lone_free_slice = int'(spill_free_slice);
+      end
       free_segment(int'(spill_free_slice), int'(spill_free_segment), "the spill", 1);
     end
+    if (head_begin === 1'b1)
+      head_starts++;
     for (int k = 0; k < 4; k++) begin
       if (trace && slice_close[k] === 1'b1)
         $display("cycle %0d: slice %0d closes, %0d closed", cycle, k, writer_closed[7*k +: 7]);
+      if (slice_close[k] === 1'b1)
+        close_cycles[k].push_back(cycle);
       segment = int'(take_segment[6*k +: 6]);
-      if (read_free[k] === 1'b1)
+      if (read_free[k] === 1'b1) begin
+        read_frees[k]++;
         free_segment(k, int'(read_free_segment[6*k +: 6]), "the read", 0);
+      end
       if (writer_take[k] === 1'b1 || refetch_take[k] === 1'b1) begin
         if (owner[k][segment] != OWNER_NONE)
           owner_error($sformatf("segment %0d of slice %0d taken at cycle %0d while it is held", segment, k, cycle));
@@ -489,6 +509,14 @@ module residency_race_tb;
       spill_lines_seen[t] = 0;
     end
     dma.clear_counts();
+    enc_held = -1;
+    dec_allowed = -1;
+    lone_free_cycle = -1;
+    head_starts = 0;
+    foreach (close_cycles[k]) begin
+      close_cycles[k].delete();
+      read_frees[k] = 0;
+    end
     watch_spills = 0;
     needless_spills = 0;
     first_needless_cycle = -1;
@@ -626,47 +654,130 @@ module residency_race_tb;
   endfunction
 
   // CASE TWO_CHAINS
-  // Tensor A, larger than the store, is spilled whole and read back by a demand refetch that streams
-  // into the segments the decoder frees. Tensor B, also larger than the store, is written meanwhile
-  // and spills its own head. The writer's grants wait behind the refetch, so a head spill can free a
-  // slice's only closed segment in the cycle that the slice closes the next one.
+  // Tag 10 evicts tag 12 from segment 0, fills the store and ends in segment 0. Its read stops just
+  // short of freeing its second segment, so tag 11 starts in a full store with no victim, closes one
+  // segment a slice and spills it from its head as the only closed one. As that spill starts the read
+  // frees one more segment, which tag 11 fills but for the beat that completes its last line. That
+  // beat is released after a delay that the runs sweep, so in one of them the close falls in the
+  // cycle of the spill's LINK test. A head taken from link 0 is tag 10's last segment, still unread.
   task automatic case_two_chains(int seed);
+    Tensor evicted;
     Tensor first;
     Tensor second;
-    int offset;
+    int delay;
+    int waited;
     int windows_before;
-    int state;
 
     configure(10, 30, 90, 2);
     configure(11, 31, 150, 4);
-    first = dense_tensor(10, random_range(1050, 1090));
-    second = dense_tensor(11, random_range(1050, 1090));
-    offset = random_range(0, 600);
-    sum_percent = random_range(40, 100);
-    $display("residency race: %s: tag 10 has %0d lines a slice, tag 11 %0d, write of tag 11 %0d cycles after the read of tag 10, sum_ready %0d%%, %s",
-             run_name, first.line_count[0], second.line_count[0], offset, sum_percent, dma_text());
+    configure(12, 40, 70, 3);
+    evicted = dense_tensor(12, random_range(1, 12));
+    first = dense_tensor(10, random_range(897, 910));
+    second = dense_tensor(11, random_range(150, 400));
+    delay = seed % RELEASE_SPAN;
+    $display("residency race: %s: tag 10 has %0d lines a slice, tag 11 %0d, last line of tag 11's second segment released %0d cycles after the head spill starts, %s",
+             run_name, first.line_count[0], second.line_count[0], delay, dma_text());
 
+    // store full of tag 10
+    write_tensor(evicted);
     write_tensor(first);
-    wait_write_done(10);
-    expect_state(10, STATE_SPILLED, "after its write");
+    wait_state(10, STATE_RESIDENT, "after its write");
+    expect_state(12, STATE_SPILLED, "after the write of tag 10");
 
-    windows_before = race_windows;
+    // read of tag 10 short of its second segment
+    // The read frees a segment some lines ahead of the decoder, so the decoder is stepped one beat
+    // at a time until the first free and then given one beat less than a segment.
+    sum_percent = 100;
+    dec_allowed = 0;
     dec_jobs.push_back(read_job(first, 90, 2));
-    wait_cycles(offset);
-    write_tensor(second);
+    waited = 0;
+    while (read_frees[0] == 0 && waited < STEP_LIMIT) begin
+      dec_allowed++;
+      wait_cycles(16);
+      waited += 16;
+    end
+    dec_allowed += beats_for_lines(first, 2 * LINES_PER_SEGMENT) - beats_for_lines(first, LINES_PER_SEGMENT) - 1;
+    wait_cycles(40);
+    if (read_frees[0] != 1) begin
+      fail($sformatf("the read of tag 10 freed %0d segments of slice 0 after %0d beats, not one", read_frees[0],
+                     dec_index));
+      dec_allowed = -1;
+      return;
+    end
+
+    // tag 11 into the full store
+    windows_before = race_windows;
+    head_starts = 0;
+    foreach (close_cycles[k])
+      close_cycles[k].delete();
+    enc_held = beats_for_lines(second, 2 * LINES_PER_SEGMENT) - 1;
+    start_write(second);
+    waited = 0;
+    while (head_starts == 0 && waited < STEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (head_starts == 0)
+      fail("no head spill of tag 11 started");
+    dec_allowed += 2;
+    wait_cycles(delay);
+    enc_held = -1;
+    waited = 0;
+    while (close_cycles[0].size() < 2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    dec_allowed = -1;
+    finish_write(second);
     finish_reads();
     wait_write_done(11);
+    if (lone_free_cycle < 0)
+      $display("residency race: %s: no head spill freed the slice's only closed segment", run_name);
+    else
+      $display("residency race: %s: a head spill freed the only closed segment of slice %0d at cycle %0d, the nearest close of the slice is %0d cycles later",
+               run_name, lone_free_slice, lone_free_cycle, nearest_close());
     if (race_windows > windows_before)
       $display("residency race: %s: %0d head spills freed the slice's only closed segment as it closed another",
                run_name, race_windows - windows_before);
     expect_state(11, STATE_SPILLED, "after its write");
+    expect_state(10, STATE_FREE, "after its read");
 
+    sum_percent = random_range(40, 100);
     dec_jobs.push_back(read_job(second, 150, 4));
+    dec_jobs.push_back(read_job(evicted, 70, 3));
     finish_reads();
-    for (int t = 10; t <= 11; t++)
+    for (int t = 10; t <= 12; t++)
       expect_state(t, STATE_FREE, "after its read");
     check_clean("after the reads");
   endtask
+
+  // Beats of a tensor after which slice 0 holds the given number of lines.
+  function automatic int beats_for_lines(Tensor tensor, int lines);
+    int bytes;
+    bytes = 0;
+    foreach (tensor.beats[i]) begin
+      bytes += 2;
+      for (int j = 0; j < 16; j++)
+        if (tensor.beats[i][8*j +: 8] != 8'h00)
+          bytes++;
+      if (bytes >= 32 * lines)
+        return i + 1;
+    end
+    return tensor.beat_count();
+  endfunction
+
+  // Signed distance from the first free of a slice's only closed segment to the nearest close there.
+  function automatic int nearest_close();
+    int best;
+    int offset;
+    best = STEP_LIMIT;
+    foreach (close_cycles[lone_free_slice][i]) begin
+      offset = close_cycles[lone_free_slice][i] - lone_free_cycle;
+      if ((offset < 0 ? -offset : offset) < (best < 0 ? -best : best))
+        best = offset;
+    end
+    return best;
+  endfunction
 
   // CASE NEEDLESS_EVICTION
   // Tag 9 is evicted by a large tensor that is then read, so the store is empty but for the short
@@ -798,6 +909,7 @@ module residency_race_tb;
     int first_seed;
     int failed_runs;
     int window_runs;
+    int window_target;
     int windows_before;
     int failures_before;
     logic [31:0] value;
@@ -805,10 +917,12 @@ module residency_race_tb;
     name = "two_chains";
     runs = 8;
     first_seed = 1;
+    window_target = 0;
     trace = $test$plusargs("trace_frees");
     void'($value$plusargs("case=%s", name));
     void'($value$plusargs("runs=%d", runs));
     void'($value$plusargs("seed=%d", first_seed));
+    void'($value$plusargs("windows=%d", window_target));
     if (name == "two_chains")
       check_name = "two chains";
     else if (name == "needless_eviction")
@@ -840,6 +954,12 @@ module residency_race_tb;
       failures_before = failures;
       windows_before = name == "two_chains" ? race_windows : take_windows;
       draw_dma();
+      // The head spill's last line reads then wait for credits until tag 11's buffered lines are
+      // written, so that the released beat alone moves the close against the LINK test.
+      if (name == "two_chains") begin
+        dma.buffer_depth = 3;
+        dma.take_stall_percent = 0;
+      end
       reset_block();
       if (name == "two_chains")
         case_two_chains(seed);
@@ -853,6 +973,10 @@ module residency_race_tb;
       // The DMA model ends the simulation after 20 errors, so a failing run is the last.
       if (error_count != 0)
         break;
+      if (window_target > 0 && window_runs >= window_target) begin
+        runs = seed - first_seed + 1;
+        break;
+      end
     end
 
     $display("residency race: %0d of %0d runs entered the race window", window_runs, runs);

@@ -23,12 +23,12 @@ build_bench() {
 }
 
 # RUNS
-# Each entry is case:first seed:runs. The race of a head spill with a close
-# in the same cycle depends on the cycle phase of the whole simulation, so
-# the runs are listed as found: at 16 lanes the second run from seed 1 meets
-# it, at 8 lanes a run of seed 2 alone. The error limit lets the DMA model's
-# own checks go on, and the bench still fails on them.
-runs="two_chains:1:4 two_chains:2:1 needless_eviction:1:4"
+# Each entry is case:first seed:runs:windows. A run of two_chains delays the
+# close against the head spill by its seed modulo 48, so 96 runs sweep the
+# delay twice, and the case stops once two runs have met the race window
+# (0 keeps every run). The error limit lets the DMA model's own checks go
+# on, and the bench still fails on them.
+runs="two_chains:1:96:2 needless_eviction:1:4:0"
 
 # $1 folder; prints the failure lines and sets windows and failed
 run_all() {
@@ -38,11 +38,13 @@ run_all() {
     name=${run%%:*}
     rest=${run#*:}
     seed=${rest%%:*}
-    count=${rest#*:}
+    rest=${rest#*:}
+    count=${rest%%:*}
+    target=${rest#*:}
     log="$1/${name}_$seed.log"
     status=0
-    "$1/residency_race_tb" +verilator+error+limit+1000 +case=$name +seed=$seed +runs=$count > "$log" 2>&1 \
-      || status=$?
+    "$1/residency_race_tb" +verilator+error+limit+1000 +case=$name +seed=$seed +runs=$count +windows=$target \
+      > "$log" 2>&1 || status=$?
     grep -e '^residency race: [a-z ]*: seed' -e '^residency race [A-Z]' "$log" | head -8 || true
     if [ $status -ne 0 ] || ! grep -q '^residency race PASSED' "$log"; then
       failed="$failed $name"
