@@ -238,9 +238,9 @@ $(PICTURES):
 # The manifest names the run of each level, which make cannot know.
 HANDOFF := $(BUILD)/handoff
 SLICE_RUN ?= slice-route-8
-TOP_RUN ?= top-route-11
+TOP_RUN ?= top-route-12
 X16_SLICE_RUN ?= slice-x16-route-4
-X16_TOP_RUN ?= top-x16-route-3
+X16_TOP_RUN ?= top-x16-route-4
 MODES := func shift
 HANDOFF_SDC := $(foreach mode,$(MODES),$(SLICE_LAYOUT)/boundary/skb_slice_$(mode).sdc $(TOP_LAYOUT)/boundary/skb_top_$(mode).sdc)
 VIEWS_OUT ?= $(HANDOFF)

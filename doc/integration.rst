@@ -5,7 +5,7 @@ The skip buffer is handed to chip integration as one hard block, ``skb_top``, 53
 The chip sees the top's outline, pins, supply straps and timing model.
 The slice's views come along for flat timing and for checks that look inside the block.
 
-The figures below are from the routed top of run ``top-route-11`` and the routed slice of run ``slice-route-8``, whose views the top reads, both from the clean build of commit c043b8f that is release 1.3.
+The figures below are from the routed top of run ``top-route-12`` (commit 75862fc) and the routed slice of run ``slice-route-8``, whose views the top reads (commit c043b8f, whose slice RTL 75862fc leaves unchanged). Together they are release 1.3.
 The full-rate derivative (``skb_top_x16``) has the same pins, straps and chains; its outline and figures are in the README.
 Timing through the SRAMs rests on their typical-only views and is an estimate.
 
@@ -94,7 +94,7 @@ The M8 straps cross the slices at 5 um for each rail, with via stacks to every s
 The static IR budget of 3% is split into 2% for the top and 1% for a slice, because their drops add.
 The shares assume bumps on a 50 um pitch for each rail, each bump feeding the M9 straps under its pad.
 The chip's own grid and bumps therefore have to hold the M9 straps of the block at the supply, and any drop before them comes out of the chip's share.
-The top's IR check of ``top-route-11`` gave 1.51% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on VDD and 0.29% on VSS.
+The top's IR check of ``top-route-12`` gave 1.51% on VDD and 1.52% on VSS, with every M9 strap held at the supply along its length, a ``fakeram_256x64`` drawing 3.5 mW, a top SRAM 1 mW, and each slice the power of its own sign-off run. The slice's own run, fed at the M8 crossings, gave 0.24% on VDD and 0.29% on VSS.
 
 Scan
 ----
@@ -122,9 +122,9 @@ Hand-off views
 
 - ``skb_top``: GDS with the slices merged in, LEF abstract, Liberty at SS, TT and FF, the scan-inserted routed netlist, SPEF at each corner, and the constraints of the ``func`` and ``shift`` modes. The Liberty views are written from the functional constraints and carry the scan ports' arcs, so they serve both modes.
 - ``skb_slice``: the same views, and the boundary constraints of each mode that its timing models were written from.
-- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 3.0% of the slice and 7.9% of the top).
+- ``cells``: the script that builds the don't-use list from the installed Liberty, the list it wrote, the cell check and its result on both netlists (0 barred cells, SLVT at 3.0% of the slice and 11.9% of the top).
 - ``MANIFEST.tsv``: the sha256 of every file, with the commit and run it came from.
 
 The hand-off constraints are written out from the routed layout and name no file of the build machine.
 The SRAM macros have no layout in the GDS and a typical timing view only.
-In release 1.3 the 8-lane slice and top are signed off. The derivative's slice is signed off, and its top has passed every check but the five that wait on the constraint audit, which has not yet run whole (README, Status). ``signoff/pending`` holds one item of the project's own, the head spill's resume of 11 cycles with a read running (``doc/interface.rst``, under ``enc_ready``).
+Release 1.3 is not yet signed off at either top (README, Status). The 8-lane top (``top-route-12``) passed every check of a whole run but ``levels``, which asks for a run of the slice made on the top's current RTL, and the derivative's top (``top-x16-route-4``) every check that does not wait on the constraint audit but ``levels``. The views of both tops are therefore not yet for use. ``signoff/pending`` holds one item of the project's own, the head spill's resume of 11 cycles with a read running (``doc/interface.rst``, under ``enc_ready``).

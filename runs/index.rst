@@ -491,3 +491,23 @@ A dash means that the stage does not give the figure.
      - 0 (sign-off, ``--only``)
      - 8,755
      - ``release.rst``
+   * - top-route-12
+     - skb_top
+     - same build folder, RTL of 75862fc; whole sign-off, 28 checks pass, ``levels`` fails (the slice's run was of c043b8f)
+     - +36.4 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 8,671
+     - ``release.rst``
+   * - top-x16-route-4
+     - skb_top_x16
+     - same build folder, RTL of 75862fc; sign-off with ``--only``, 22 checks pass, ``levels`` fails as at 8 lanes, the five that wait on the timing audit not run
+     - +12.7 (sign-off, ``--only``)
+     - 0
+     - +7.3 (sign-off, ``--only``)
+     - not read
+     - 0 (sign-off, ``--only``)
+     - 8,445
+     - ``release.rst``

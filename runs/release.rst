@@ -4,9 +4,10 @@ Clean builds and releases
 Release 1.3
 -----------
 
-Release 1.3 mends six defects that top-level simulations found in the RTL of release 1.2 (593e17c), in both configurations.
-The RTL, its constraint and the crossing entry are one commit (c043b8f), and the benches that show each defect are the next (7d6aa43).
+Release 1.3 mends six defects that top-level simulations found in the RTL of release 1.2 (593e17c), in both configurations, and a seventh that they found later in its own first RTL (75862fc, the last part of this section).
+The RTL of the six mends, its constraint and the crossing entry are one commit (c043b8f), and the benches that show each defect are the next (7d6aa43).
 Both configurations were laid out from scratch from c043b8f in a new build folder on a new machine, with the flow of 292502b unchanged: runs ``slice-route-8``, ``top-route-11``, ``slice-x16-route-4`` and ``top-x16-route-3``.
+The seventh mend changes only the top, so both tops were laid out again from 75862fc in the same folder (``top-route-12``, ``top-x16-route-4``). The slices' layouts stand, and their sign-off runs were made again on 75862fc.
 
 Defects and mends:
 
@@ -102,6 +103,115 @@ The project's own checks on the final layouts (``make own-checks`` without its u
 The test command ``.ci/run`` passed 24 of 24 steps on a clean clone of 7d6aa43 with an empty HOME, in 132 minutes on seven cores at low priority beside the layouts and sign-off runs; its bench of the x16 top gave 1,024 sums in 1,030 cycles (0.994) with coverage and mutants passing.
 A whole run of ``skb_top_x16`` began after the 8-lane top's and was stopped after 68 minutes, so that the work could land within the session: it had passed the 22 checks that it finished (lock to drc, the same as the ``--only`` run's less ``levels``), and its audit had searched 1,686 and 2,489 of 3,449 ports before the exceptions in the two modes.
 Not run on these layouts: a whole sign-off of the x16 top to its end, the release bars, and ``make handoff``.
+Both tops were laid out again from 75862fc before any of them ran.
+
+Demand refetch and the writer's room (75862fc)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Top-level simulations of 7b9acac found a seventh defect, in the RTL of c043b8f.
+While a demand refetch waited for its next segment in a slice, ``residency_control`` gave the writer no room there, in every cycle of the wait and with any number of free segments.
+The writer then read as short of segments, and as starved once it held no grant, so the eviction claimed its victim or the writer's own head was spilled with the store nearly empty.
+The mend of c043b8f had taken the refetch's take out of that test but left its want in it.
+Now a waiting demand refetch holds one free segment back, and the writer has room while a segment is left beyond that one and those that a prefetch reserved.
+A take by the refetch in the same cycle still only delays the writer's grant.
+The RTL change is one commit (75862fc), the bench the next (8b04d02).
+
+``tests/unit/run_refetch_room.sh`` spills a tag through a larger tensor, makes four small tags ``RESIDENT`` with no prefetch due, reads the spilled tag back by a demand refetch and writes six more small tags while its lines stream in.
+Any ``SPILL_LINE`` from the decoder's offer to the end of the read fails it, and the run fails as not set up if no demand refetch ran or nothing was written during the stream.
+Eight runs a lane count:
+
+============  ==========================================  ================
+lanes         7b9acac                                     75862fc
+============  ==========================================  ================
+8             8 of 8 runs evict 4 to 9 tags, ``FREE``      8 of 8 pass
+              52 to 59 a slice after the first spill
+16            8 of 8 runs evict 5 to 7 tags, ``FREE``      8 of 8 pass
+              53 to 59 a slice after the first spill
+============  ==========================================  ================
+
+``make refetch-room-fails`` builds the bench on the RTL of 7b9acac from git, and the test command runs it.
+The figures that the documents state were measured again on 75862fc (``tests/unit``): refetch latency 7 cycles at both lane counts, a look-ahead open 1 cycle at the port (1 cycle without a sum at 8 lanes, 2 at 16), and a head spill's resume at 10 cycles in 129 of 133 waits at 8 lanes and 126 of 128 at 16, the rest at 11 with a read running (the listed miss), as on c043b8f.
+
+The mend took the head spill's race in ``run_residency_race.sh`` out of reach: the case had met it with a demand refetch streaming while tag 11 was written, which now leaves the writer room, so that tag 11's chain fills the store and a slice's closed count stayed at 59 or more in 30 runs, and no pinned run met the window at either lane count.
+The case now reaches it by construction (fe39d15). A tensor being read fills the store, tag 11 starts in it so that its first closed segment is spilled as the slice's only closed one, and the beat that completes its next segment is held for a delay of the run's seed modulo 48, with the DMA at three credits so that the close moves one cycle a cycle of delay.
+A delay of 23 meets the window at both lane counts, and the case stops after two such runs (71 runs).
+On the RTL of 593e17c the window run still sends line 504 of tag 10 as a line of tag 11, at both lane counts.
+
+Both tops were laid out again from 75862fc, in the same build folder and with the same flow, and the slices' GDS files were left as they were (same SHA-256).
+The flow's own final reports:
+
+=====================  ===================  ===================  ====================
+run                    setup at SS (ps)     hold at FF (ps)      earlier run
+=====================  ===================  ===================  ====================
+``top-route-12``       +23.2                +7.4                 ``top-route-11``
+``top-x16-route-4``    +11.0                +7.3                 ``top-x16-route-3``
+=====================  ===================  ===================  ====================
+
+``skb_top`` then ran whole, with ``--record``, and ``skb_top_x16`` with ``--only`` in a folder of its own, beside the first run's later checks and audit.
+Both failed ``levels``: a slice is tested by the top's bench, so its own run counts the top's RTL among its inputs, and the slices' runs were still those of c043b8f.
+The slices were therefore run whole again on the same layouts after the 8-lane top's run (below), and each top needs one more whole run.
+The failing run's figures were not kept in ``runs/signoff.csv``, whose top rows stay those of the last runs that passed.
+
+.. code-block:: text
+
+   skb_top (top-route-12), 185 min:
+   SIGNOFF FAIL skb_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16 items passed, 775 s       1,024 sums in 2,047 cycles
+   PASS  slack        36 of 36 items passed, 1413 s      setup +36.4 ps at SS, hold +7.4 ps at FF
+   PASS  gatesim      24 of 24 items passed, 1513 s
+   PASS  ir           2 of 2 items passed, 2270 s        1.51% (VDD) and 1.52% (VSS)
+   PASS  mutants      2 of 2 items passed, 2714 s        27 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 2984 s
+   PASS  routing      6 of 6 items passed, 10189 s       0 of 60,040 signal nets open, 0 violations
+   PASS  clocks       16 of 16 items passed, 11112 s     port registers within 16.7 ps of the mean at SS
+   PASS  sdc          21 of 21 items passed, 11123 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail skb_slice: build/signoff/skb_slice/report.json says PASS, but changed since: rtl/top/residency_control.sv
+
+   skb_top_x16 (top-x16-route-4), --only, the 23 checks of the run on top-x16-route-3:
+   SIGNOFF FAIL skb_top_x16 (not signed off): 22 passed; failed: levels; not run: frozen, routing, antenna, clocks, sdc, constrained, exceptions, rebuilt, goals, faults, record
+   PASS  bench        16 of 16 items passed, 1059 s      1,024 sums in 1,030 cycles, lanes 16
+   PASS  slack        36 of 36 items passed, 4334 s      setup +12.7 ps at SS, hold +7.3 ps at FF
+   PASS  gatesim      24 of 24 items passed, 5171 s
+   PASS  ir           2 of 2 items passed, 5723 s        1.55% (VDD) and 1.47% (VSS)
+   PASS  mutants      2 of 2 items passed, 8546 s        28 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 9658 s
+   FAIL  levels       0 of 1 items passed, 0 s           the same reason, for skb_slice_x16's run
+
+The slices' whole runs on 75862fc, with ``--record``, on the same files as their runs on c043b8f; their recorded figures came out equal, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   skb_slice (slice-route-8), 36 min:
+   SIGNOFF PASS skb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 264 s       setup +10.3 ps at SS, hold +6.9 ps at FF
+   PASS  mutants      2 of 2 items passed, 1694 s        30 of 30 caught, control draw 90%
+   PASS  gatesim      22 of 22 items passed, 1785 s
+   PASS  ir           2 of 2 items passed, 2145 s        0.24% (VDD) and 0.29% (VSS)
+
+   skb_slice_x16 (slice-x16-route-4), 32 min:
+   SIGNOFF PASS skb_slice_x16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        36 of 36 items passed, 446 s       setup +18.5 ps at SS, hold +6.2 ps at FF
+   PASS  mutants      2 of 2 items passed, 1513 s        30 of 30 caught, control draw 90%
+   PASS  gatesim      22 of 22 items passed, 1925 s
+   PASS  ir           2 of 2 items passed, 1900 s        0.24% (VDD) and 0.24% (VSS)
+
+
+The mutation check of ``top-route-12`` left one mutant that no earlier run had left, ``closing`` inverted in the unpacker's ``hold``; ``read_path_tb`` now has a case that fails on it (S6 in ``runs/survivors.rst``).
+The other survivors of both runs are among those of ``runs/survivors.rst``.
+
+The project's own checks on the new top layouts (``make own-checks`` without its unit benches, and the x16 twin):
+
+- cell check: no barred cell; SLVT 4.5% and 11.9% of the 8-lane top (synthesized, routed), 5.0% and 8.3% of the x16 top.
+- floorplan: 83 checks pass at each configuration. Feed points of the slice's IR check match the routed top: 836 a rail at 8 lanes, 836 (VDD) and 880 (VSS) at x16.
+- scan shift: 20 slice chains and 100 top chains, 64 bits past each, in both configurations. Four-state check: no unknown control output in either.
+- flat timing, 8 lanes: functional +36.4 ps setup and +18.3 ps hold at SS, +256.7 and +6.9 ps at FF; shift +734.7 and +18.3 ps at SS, +845.6 and +7.4 ps at FF. Port registers within +40.9 ps of the mean at SS and -24.0 ps at FF (bar 47.2 ps); in shift mode +39.0 and -24.4 ps (bar 500 ps).
+- flat timing, x16: functional +8.8 ps setup and +21.6 ps hold at SS, +239.1 and +7.3 ps at FF; shift +736.4 and +21.6 ps at SS, +846.0 and +7.3 ps at FF. Port registers within +41.9 ps of the mean at SS and +25.0 ps at FF; in shift mode +37.5 and +24.9 ps.
+
+The port registers' spread at SS grew from 33.0 to 40.9 ps (8 lanes) and from 29.7 to 41.9 ps (x16), in both cases at a read sequencer register of slice 2, and stays under the bar of 47.2 ps.
+
+The test command ``.ci/run`` passed 27 of 27 steps on a clean clone of fe39d15 with an empty HOME, in 128 minutes of steps on ten cores at low priority beside the sign-off runs; its first try on cbb02a6 failed ``ci-unit`` on the residency race bench's lost window, which fe39d15 mends.
+Not run on these layouts: a whole sign-off of the x16 top, the release bars, and ``make handoff``.
 
 Release 1.2
 -----------
