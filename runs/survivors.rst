@@ -3,7 +3,7 @@ Surviving mutants of release 1.3
 
 The sign-off mutation checks of release 1.3 passed at all four levels, but ten mutants outlived the top-level testbench in at least one of them.
 The runs are ``top-route-11`` and ``slice-route-8`` (whole runs) and ``top-x16-route-3`` (``--only``) and ``slice-x16-route-4`` (whole run), all on the RTL of c043b8f.
-The mutation check of the 8-lane top's next run, ``top-route-12`` on the RTL of 75862fc, left one more (S6).
+The mutation check of the 8-lane top's next run, ``top-route-12`` on the RTL of 75862fc, left one more (S6), and the ``--only`` run of ``top-x16-route-4`` none that is not in the table.
 The top-level testbench is held, so we gave each survivor a check in the unit benches and a copy of the RTL with exactly that change, which the check must fail.
 ``make survivors-top-fails survivors-slice-fails`` builds and runs the copies, and the test command runs both targets.
 The pass runs of the extended benches are part of ``make ci-unit``.
