@@ -127,4 +127,4 @@ Hand-off views
 
 The hand-off constraints are written out from the routed layout and name no file of the build machine.
 The SRAM macros have no layout in the GDS and a typical timing view only.
-Release 1.3 is not yet signed off at either top (README, Status). The 8-lane top (``top-route-12``) passed every check of a whole run but ``levels``, which asks for a run of the slice made on the top's current RTL, and the derivative's top (``top-x16-route-4``) every check that does not wait on the constraint audit but ``levels``. The views of both tops are therefore not yet for use. ``signoff/pending`` holds one item of the project's own, the head spill's resume of 11 cycles with a read running (``doc/interface.rst``, under ``enc_ready``).
+Release 1.3 is signed off at all four levels (README, Status): the slices in runs ``slice-route-8`` and ``slice-x16-route-4``, the tops in runs ``top-route-12`` and ``top-x16-route-4``, each by a whole run of the sign-off command on the RTL of 75862fc. ``signoff/pending`` holds one item of the project's own, the head spill's resume of 11 cycles with a read running (``doc/interface.rst``, under ``enc_ready``).

@@ -493,7 +493,7 @@ A dash means that the stage does not give the figure.
      - ``release.rst``
    * - top-route-12
      - skb_top
-     - same build folder, RTL of 75862fc; whole sign-off, 28 checks pass, ``levels`` fails (the slice's run was of c043b8f)
+     - same build folder, RTL of 75862fc; first whole sign-off: 28 checks pass, ``levels`` fails (the slice's run was of c043b8f); second whole sign-off, after the slice's run on 75862fc: SIGNOFF PASS, 29 checks
      - +36.4 (sign-off)
      - 0
      - +7.4 (sign-off)
@@ -503,11 +503,11 @@ A dash means that the stage does not give the figure.
      - ``release.rst``
    * - top-x16-route-4
      - skb_top_x16
-     - same build folder, RTL of 75862fc; sign-off with ``--only``, 22 checks pass, ``levels`` fails as at 8 lanes, the five that wait on the timing audit not run
-     - +12.7 (sign-off, ``--only``)
+     - same build folder, RTL of 75862fc; sign-off with ``--only``: 22 checks pass, ``levels`` fails as at 8 lanes, the five that wait on the timing audit not run; whole sign-off after the slice's run on 75862fc: SIGNOFF PASS, 29 checks
+     - +12.7 (sign-off)
      - 0
-     - +7.3 (sign-off, ``--only``)
+     - +7.3 (sign-off)
      - not read
-     - 0 (sign-off, ``--only``)
+     - 0 (sign-off)
      - 8,445
      - ``release.rst``

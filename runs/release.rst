@@ -197,6 +197,46 @@ The slices' whole runs on 75862fc, with ``--record``, on the same files as their
    PASS  ir           2 of 2 items passed, 1900 s        0.24% (VDD) and 0.24% (VSS)
 
 
+``skb_top`` then ran whole again on the same files as its failing run, with ``--record``, after the slice's run on 75862fc and with nothing else on the machine; its figures replace the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   skb_top (top-route-12), second whole run, 151 min:
+   SIGNOFF PASS skb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16 items passed, 803 s       1,024 sums in 2,047 cycles
+   PASS  coverage     3 of 3 items passed, 832 s         99.5% of lines, 98.8% of branches
+   PASS  slack        36 of 36 items passed, 1045 s      setup +36.4 ps at SS, hold +7.4 ps at FF
+   PASS  gatesim      24 of 24 items passed, 1144 s
+   PASS  ir           2 of 2 items passed, 1810 s        1.51% (VDD) and 1.52% (VSS)
+   PASS  mutants      2 of 2 items passed, 1962 s        27 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 2217 s        0 violations in 281 of 1,404 windows
+   PASS  routing      6 of 6 items passed, 8414 s        0 of 60,040 signal nets open, 0 violations
+   PASS  clocks       16 of 16 items passed, 9050 s      port registers within 16.7 ps of the mean at SS
+   PASS  sdc          21 of 21 items passed, 9055 s
+   PASS  levels       1 of 1 items passed, 0 s           build/signoff/skb_slice/report.json says PASS
+
+Its mutation check left the same eight survivors as the failing run (three of the 30, five of the control draw of 20), all in ``runs/survivors.rst``.
+
+``skb_top_x16`` then ran whole on ``top-x16-route-4``, with ``--record``, after the 8-lane top's; in its first 13 minutes the hand-off's extraction and boundary constraints ran beside it on one core of their own, and nothing else ran after that; its figures replace the x16 top's rows of ``runs/signoff.csv`` (release 1.2's ``top-x16-route-2`` until then):
+
+.. code-block:: text
+
+   skb_top_x16 (top-x16-route-4), whole run, 131 min:
+   SIGNOFF PASS skb_top_x16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16 items passed, 772 s       1,024 sums in 1,030 cycles, lanes 16
+   PASS  coverage     3 of 3 items passed, 873 s         99.2% of lines, 98.7% of branches
+   PASS  slack        36 of 36 items passed, 1208 s      setup +12.7 ps at SS, hold +7.3 ps at FF
+   PASS  gatesim      24 of 24 items passed, 830 s
+   PASS  ir           2 of 2 items passed, 2027 s        1.55% (VDD) and 1.47% (VSS)
+   PASS  mutants      2 of 2 items passed, 2169 s        28 of 30 caught, control draw 15 of 20
+   PASS  drc          3 of 3 items passed, 2330 s        0 violations in 286 of 1,430 windows
+   PASS  routing      6 of 6 items passed, 7326 s        0 of 57,935 signal nets open, 0 violations
+   PASS  clocks       16 of 16 items passed, 7851 s      port registers within 16.8 ps of the mean at SS
+   PASS  sdc          21 of 21 items passed, 7862 s
+   PASS  levels       1 of 1 items passed, 0 s           build/x16/signoff/skb_slice_x16/report.json says PASS
+
+Its mutation check left the same seven survivors as the ``--only`` run on the same files (two of the 30, five of the control draw of 20), all in ``runs/survivors.rst``.
+
 The mutation check of ``top-route-12`` left one mutant that no earlier run had left, ``closing`` inverted in the unpacker's ``hold``; ``read_path_tb`` now has a case that fails on it (S6 in ``runs/survivors.rst``).
 The other survivors of both runs are among those of ``runs/survivors.rst``.
 
@@ -211,7 +251,8 @@ The project's own checks on the new top layouts (``make own-checks`` without its
 The port registers' spread at SS grew from 33.0 to 40.9 ps (8 lanes) and from 29.7 to 41.9 ps (x16), in both cases at a read sequencer register of slice 2, and stays under the bar of 47.2 ps.
 
 The test command ``.ci/run`` passed 27 of 27 steps on a clean clone of fe39d15 with an empty HOME, in 128 minutes of steps on ten cores at low priority beside the sign-off runs; its first try on cbb02a6 failed ``ci-unit`` on the residency race bench's lost window, which fe39d15 mends.
-Not run on these layouts: a whole sign-off of the x16 top, the release bars, and ``make handoff``.
+Release 1.3 is signed off at all four levels: ``skb_slice`` and ``skb_slice_x16`` in their runs on 75862fc above, ``skb_top`` and ``skb_top_x16`` in their whole runs after them.
+Not run on these layouts: the release bars (``make release``).
 
 Release 1.2
 -----------

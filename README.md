@@ -29,9 +29,9 @@ A slice is tested where it stands, by the top's bench, so its sign-off run count
 The sign-off command ran as a whole on the levels one at a time.
 `skb_top` ran first on `top-route-12`, in 185 minutes, most of them in the command's single-threaded constraint audit (both tops' configurations allow it five times the usual time-out, `patience = 5`): 28 checks passed and `levels` failed, because the slice's run was still that of c043b8f.
 `skb_slice` and `skb_slice_x16` then ran whole again on their unchanged layouts, with `--record`, and gave SIGNOFF PASS on 75862fc with the same figures as on c043b8f.
-`skb_top_x16` passed the 22 checks that do not wait on that audit in a run with `--only` on `top-x16-route-4`, and failed `levels` for the same reason.
-Release 1.3 is therefore not yet signed off at either top: each needs one whole run of about three hours after its slice's, and only one whole run may go at a time.
-`runs/signoff.csv` holds the slices' rows from their runs on 75862fc, and the tops' rows from their last runs that passed (`top-route-11` on c043b8f, and release 1.2's `top-x16-route-2`).
+`skb_top` then ran whole again on the same files, with `--record`, and gave SIGNOFF PASS with 29 checks in 151 minutes; `runs/signoff.csv` holds its figures.
+`skb_top_x16` then ran whole on `top-x16-route-4`, with `--record`, after its slice's run on 75862fc, and gave SIGNOFF PASS with 29 checks in 131 minutes; `runs/signoff.csv` holds its figures.
+Release 1.3 is signed off at all four levels.
 The project's own checks ran on the layouts of both configurations (`make own-checks` and its x16 twin, with the unit benches run by the test command on a clean clone).
 The release bars (`make release`) have not been run on these layouts.
 The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires as part of every build; no earlier ECO or metal patch stands outside the build.
@@ -41,7 +41,7 @@ The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-route-8` (layout of c043b8f), 75862fc |
-| top sign-off | SIGNOFF PASS | not yet: whole run with 28 checks passed and `levels` failed (the slice's run then predated 75862fc) | `top-route-12`, 75862fc |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-route-12`, 75862fc |
 | core clock at SS, slice | 943 ps, setup and hold met | +10.3 ps setup at SS, +6.9 ps hold at FF | `slice-route-8` |
 | core clock at SS, top | 943 ps, setup and hold met | +36.4 ps setup at SS, +7.4 ps hold at FF, with the slices' views (slack check of that run) | `top-route-12` |
 | flat timing across both levels | met at SS and FF in both modes | functional: +36.4 ps setup and +18.3 ps hold at SS, +256.7 and +6.9 ps at FF; shift: +734.7 and +18.3 ps at SS, +845.6 and +7.4 ps at FF | `make flat-timing`, `top-route-12` |
@@ -62,17 +62,16 @@ The top's final stage (`flow/skb_top/eco.tcl`) repairs timing on extracted wires
 
 ## Targets and results, full-rate derivative (16 lanes)
 
-The derivative was laid out from the mended RTL and passes the project's own checks. The sign-off command has run whole on its slice, and on its top only with `--only`, leaving out the five checks that wait on the constraint audit.
-Rows from that run or from the flow's own reports say so; the sign-off figures of the release 1.2 layouts (`slice-x16-route-3`, `top-x16-route-2`, still in `runs/signoff.csv`) are not repeated here.
+The derivative was laid out from the mended RTL and passes the project's own checks. The sign-off command has run whole on its slice and on its top, each with SIGNOFF PASS.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-x16-route-4` (layout of c043b8f), 75862fc |
-| top sign-off | SIGNOFF PASS | not yet: 22 checks pass in a run with `--only` (bench, gatesim, coverage, mutants 28 of 30, slack, ir, power, lvs, drc among them), `levels` fails (the slice's run then predated 75862fc); `routing`, `clocks`, `sdc`, `constrained` and `exceptions` not run | `top-x16-route-4`, 75862fc |
-| sum rate, lanes | `sum_beats / window_cycles` at least 0.99; 16 lanes | 0.994 (1,024 sums in 1,030 cycles), lanes 16; bench, coverage and mutants pass | sign-off bench of the `--only` run, `top-x16-route-4` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-x16-route-4`, 75862fc |
+| sum rate, lanes | `sum_beats / window_cycles` at least 0.99; 16 lanes | 0.994 (1,024 sums in 1,030 cycles), lanes 16; bench, coverage and mutants pass | sign-off bench, `top-x16-route-4` |
 | tensor change | about 3 cycles at most | 1 cycle at the port, 2 without a sum | `tests/unit/run_tensor_change.sh`, 75862fc |
 | core clock at SS, slice | 943 ps, setup and hold met | +18.5 ps setup at SS, +6.2 ps hold at FF | `slice-x16-route-4` |
-| core clock at SS, top | 943 ps, setup and hold met | +12.7 ps setup at SS, +7.3 ps hold at FF, with the slices' views (slack check of the `--only` run); IR 1.55% (VDD) and 1.47% (VSS) | `top-x16-route-4` |
+| core clock at SS, top | 943 ps, setup and hold met | +12.7 ps setup at SS, +7.3 ps hold at FF, with the slices' views (slack check of the whole run); IR 1.55% (VDD) and 1.47% (VSS) | `top-x16-route-4` |
 | flat timing across both levels | met at SS and FF in both modes | functional: +8.8 ps setup and +21.6 ps hold at SS, +239.1 and +7.3 ps at FF; shift: +736.4 and +21.6 ps at SS, +846.0 and +7.3 ps at FF | `make flat-timing-x16`, `top-x16-route-4` |
 | clock at port registers, flat | within 47.2 ps of the mean | functional +41.9 ps at SS, +25.0 ps at FF; shift mode +37.5 and +24.9 ps (bar 500 ps) | `make flat-timing-x16`, `top-x16-route-4` |
 | slice outline, utilization | about 109 x 221 um at 52% | 109.08 x 221.4 um, 51% (flow's report) | `slice-x16-route-4` |
@@ -84,9 +83,9 @@ Rows from that run or from the flow's own reports say so; the sign-off figures o
 
 ## Status
 
-- 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) in a whole run on the RTL of 75862fc. `skb_top` (`top-route-12`) passed 28 checks in a whole run and failed `levels`, which asks for the slice's run on the top's current RTL; it needs one more whole run. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
-- Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) in a whole run on the RTL of 75862fc. `skb_top_x16` (`top-x16-route-4`) has not had a whole run: 22 checks pass in a run with `--only`, `levels` failed there as at 8 lanes, and `routing`, `clocks`, `sdc`, `constrained` and `exceptions`, which wait on the three-hour constraint audit, are still to run. Neither this layout nor the one before it (`top-x16-route-3`) has had a whole run to its end. The project's own checks pass on both levels.
-- The sign-off command's constraint audit of a top runs on one thread and searches from each of its 3,449 ports twice; one search takes 1.1 to 2.1 s on this machine, so a whole top run takes about three hours (185 minutes for `skb_top` in `top-route-12`), against 70 to 86 minutes at release 1.2.
+- 8 lanes: SIGNOFF PASS at `skb_slice` (`slice-route-8`, 28 checks) and at `skb_top` (`top-route-12`, 29 checks), each in a whole run on the RTL of 75862fc, the slice's first. The project's own checks pass on both levels: flat timing, port-register clock, scan shift, four-state check, cell check, floorplan and slice feed points.
+- Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) and at `skb_top_x16` (`top-x16-route-4`, 29 checks), each in a whole run on the RTL of 75862fc, the slice's first. The project's own checks pass on both levels.
+- The sign-off command's constraint audit of a top runs on one thread and searches from each of its 3,449 ports twice; one search takes 1.1 to 2.1 s on this machine, so a whole top run takes two and a half to three hours (151 minutes for the passing run of `skb_top` on `top-route-12` and 131 for that of `skb_top_x16` on `top-x16-route-4`, each with little else on the machine; 185 minutes for the 8-lane run before them, beside other work), against 70 to 86 minutes at release 1.2.
 - The test command `.ci/run` passed 27 of 27 steps on a clean clone of fe39d15 with an empty HOME, in 128 minutes of steps on ten cores at low priority beside the sign-off runs; `ci-unit` with the new benches took 19 minutes, `refetch-room-fails` 3, and both sign-off benches with coverage and mutants about 30 each. Later commits change only documents, pictures and the run names of the hand-off manifest. It runs the benches of release 1.2's defects on that RTL and the demand refetch's bench on 7b9acac's, which fail there as they must.
 - `make handoff` has not been run on this build; the hand-off of release 1.2 (manifest commit 78a727c) holds release 1.2's RTL.
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
