@@ -252,6 +252,7 @@ The port registers' spread at SS grew from 33.0 to 40.9 ps (8 lanes) and from 29
 
 The test command ``.ci/run`` passed 27 of 27 steps on a clean clone of fe39d15 with an empty HOME, in 128 minutes of steps on ten cores at low priority beside the sign-off runs; its first try on cbb02a6 failed ``ci-unit`` on the residency race bench's lost window, which fe39d15 mends.
 Release 1.3 is signed off at all four levels: ``skb_slice`` and ``skb_slice_x16`` in their runs on 75862fc above, ``skb_top`` and ``skb_top_x16`` in their whole runs after them.
+``make handoff`` then ran at 09012a4 without laying anything out again: 56 files with their manifest, the GDS files equal (SHA-256) to those that the four passing runs read.
 Not run on these layouts: the release bars (``make release``).
 
 Release 1.2

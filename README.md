@@ -87,7 +87,7 @@ The derivative was laid out from the mended RTL and passes the project's own che
 - Derivative: SIGNOFF PASS at `skb_slice_x16` (`slice-x16-route-4`, 27 checks) and at `skb_top_x16` (`top-x16-route-4`, 29 checks), each in a whole run on the RTL of 75862fc, the slice's first. The project's own checks pass on both levels.
 - The sign-off command's constraint audit of a top runs on one thread and searches from each of its 3,449 ports twice; one search takes 1.1 to 2.1 s on this machine, so a whole top run takes two and a half to three hours (151 minutes for the passing run of `skb_top` on `top-route-12` and 131 for that of `skb_top_x16` on `top-x16-route-4`, each with little else on the machine; 185 minutes for the 8-lane run before them, beside other work), against 70 to 86 minutes at release 1.2.
 - The test command `.ci/run` passed 27 of 27 steps on a clean clone of fe39d15 with an empty HOME, in 128 minutes of steps on ten cores at low priority beside the sign-off runs; `ci-unit` with the new benches took 19 minutes, `refetch-room-fails` 3, and both sign-off benches with coverage and mutants about 30 each. Later commits change only documents, pictures and the run names of the hand-off manifest. It runs the benches of release 1.2's defects on that RTL and the demand refetch's bench on 7b9acac's, which fail there as they must.
-- `make handoff` has not been run on this build; the hand-off of release 1.2 (manifest commit 78a727c) holds release 1.2's RTL.
+- `make handoff` ran on this build at commit 09012a4 and wrote release 1.3's views of both configurations to `build/handoff` (56 files, `MANIFEST.tsv` naming `slice-route-8`, `top-route-12`, `slice-x16-route-4` and `top-x16-route-4`); its four GDS files have the SHA-256 that the passing sign-off runs read, and it laid nothing out again (the SPEF files and boundary constraints of each level were written for it from the signed-off databases).
 - GDS files carry write dates, so a layout streamed again needs a new run of the slice before the top's `levels` check passes; the stream does not yet write fixed dates.
 
 Open items and known weaknesses:
